@@ -189,7 +189,10 @@ Test
 
 ``scan_mode`` is held high in test and selects ``scan_clk`` at the clock root.
 ``scan_en`` enables shift. There are 32 chains, 0 to 23 through the partitions
-(six each) and 24 to 31 at the top.
+(six each) and 24 to 31 at the top. Each top chain keeps to one clock tree,
+so no shift path crosses between trees and no chain has a lockup latch:
+chains 24 and 25 hold ``clk_core`` flops, 26 to 29 ``clk_half`` flops and 30
+and 31 ``clk_qtr`` flops.
 
 Sign-off status
 ---------------

@@ -264,6 +264,16 @@ done at SS. The partition's tree scales less from SS to FF than the top's
 delay buffers do, so at FF the partition leaves arrive later than the top's
 (run T3 measured it on the rx input paths).
 
+Balancing on estimated wires drifts once the tree is routed. In run T3 the
+``clk_half`` registers came out 50 ps late and the ``clk_core`` registers of
+the top 30 ps late against the target. The routed ECO stage
+(``flow/route_eco.tcl``) therefore measures every branch again on the
+extracted wires at SS and takes out or adds delay buffers until each branch's
+mean arrival is nearest 550 ps, and it gives any register clock pin over 60 ps
+of slew a buffer of its own. The partition's own tree is counted as its mean
+insertion behind the BUFx12f that feeds its pin at the top (227 ps at SS in
+run P10), not behind the SDC's port driver, which gave 29 ps more.
+
 Crossings
 ---------
 

@@ -33,6 +33,12 @@ report_clock_slew
 
 # Mean insertion of each clock at each corner, from the block pin. The top
 # balances its feed to a partition against this file.
+# The top drives a partition's clock pin from a buffer beside it, which
+# gives a sharper edge than the SDC's port driver (29 ps less at SS), so the
+# insertion is measured behind that buffer.
+if {[info exists ::env(PARTITION_CLOCK_DRIVER)]} {
+  set_driving_cell -lib_cell $::env(PARTITION_CLOCK_DRIVER) -pin Y [get_ports clk_core]
+}
 set insertion [open $::env(BUILD_DIR)/$stage_name.insertion w]
 dict for {clock pins} [::clock_arrival::latencies] {
   foreach corner {slow fast} {

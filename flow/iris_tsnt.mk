@@ -5,7 +5,7 @@ LEVEL_KIND       = top
 RTL_LIST         = rtl/tsn_port.f rtl/iris_tsnt.f
 SDC_FLOW         = constraints/iris_tsnt.sdc
 ASYNC_INPUTS     = rst_core_n rst_half_n rst_qtr_n
-STAGES           = synth floorplan pins macros pdn scan gplace place cts route fill final abstract
+STAGES           = synth floorplan pins macros pdn scan gplace place cts route eco fill final abstract
 MACROS           = fakeram_256x64 fakeram_256x128
 
 # The routed partition enters as a block with its abstract and its timing
@@ -27,7 +27,11 @@ SCAN_ENABLE_PORT = scan_en
 
 # Floorplan
 PLACED_GROWTH       = 1.28
-TARGET_UTILIZATION  = 0.58
+# The top strip is sized by its routing rather than by its cells. With the
+# rx port buffer channel west of the partitions, a target of 58% left a
+# 12 um strip, where the routing stage's wire buffers found no free rows.
+# At 38% the die grows by the channel's 8.2 um and the strip keeps its 20 um.
+TARGET_UTILIZATION  = 0.38
 PARTITION_CHANNEL   = 10
 CORE_MARGIN         = 1.08
 SRAM_CHANNEL        = 10
@@ -44,9 +48,12 @@ PIN_LAYER_H      = M4
 PIN_LAYER_V      = M5
 
 # Power grid
-# Two mesh straps of each net fall within every 50 um bump pitch.
+# Five mesh straps of each net fall within every 50 um bump pitch. With two
+# (a 25 um mesh) the drop read 3.1% however the bumps were placed, and even
+# with every M9 strap fed along its length it read 2.5%, most of it in M5 to
+# M7 over the SRAMs.
 GRID_STRAP_PITCH = 10.8
-MESH_PITCH       = 25.0
+MESH_PITCH       = 10.0
 
 # Scan
 # Chains 0 to 23 pass through the partitions, the top's own are 24 to 31.
@@ -58,6 +65,13 @@ SCAN_OUT_PORT    = scan_out
 # scan. Synthesis renames the synchronizers' last stages after their outputs
 # and merges the counter's low bit with the half_phase register.
 SCAN_EXCLUDE     = u_clock_gen.* rst_*_sync_n* half_phase*
+# The top's chains each keep to one clock tree. In shift mode the trees carry
+# scan_clk through different branches of the root, and a chain that changed
+# tree would need a lockup latch.
+SCAN_TREES       = clk_core u_clock_gen.u_root_mux.u_mux/Y \
+  clk_half u_clock_gen.u_half_gate.u_icg/GCLK clk_qtr u_clock_gen.u_qtr_gate.u_icg/GCLK
+SCRIPT_gplace    = top_gplace
+STAGE_VARIABLES_gplace = SCAN_TREES
 
 # Placement
 PLACE_DENSITY    = 0.62
@@ -96,6 +110,27 @@ ROUTE_HOLD_MARGIN       = 20
 STAGE_VARIABLES_route   = MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT SETUP_MARGIN ROUTE_HOLD_MARGIN
 SCRIPT_route            = top_route
 EXTRA_INPUTS_route      = flow/timing.tcl
+
+# Routed ECO
+# The clock branches drift from their balance on estimated wires once they
+# are routed (run T3: clk_half registers 50 ps late, the partitions 15 ps
+# early). The setup pass brings every branch to the 550 ps leaf target on
+# the extracted wires, then repairs slew, setup and hold at SS on a new
+# global route; the hold pass repairs hold at FF on the extracted wires.
+# The block is routed again after each pass. Setup read 26 ps worse once
+# extracted than at global route (run T3), so the repair keeps 30 ps.
+SCRIPT_eco            = route_eco
+ECO_PASSES            = setup hold
+VIEW_CORNERS_eco      = $(ECO_PASSES)
+ECO_CLOCK_TARGET      = 550
+ECO_CLOCK_SLEW        = 60
+ECO_ESTIMATE          = global_route
+ECO_SLEW_MARGIN       = 30
+ECO_SETUP_MARGIN      = 30
+ECO_HOLD_MARGIN       = 10
+STAGE_VARIABLES_eco   = ECO_PASSES ECO_CLOCK_TARGET ECO_CLOCK_SLEW ECO_ESTIMATE ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN RCX_RULES \
+  MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT PARTITION_INSERTION CTS_DELAY_BUFFER CTS_ROOT_BUFFER
+EXTRA_INPUTS_eco      = flow/timing.tcl $(PARTITION_INSERTION)
 
 # Fill, extraction and stream
 # The partition's GDS is merged as the layout of its four instances.

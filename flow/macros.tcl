@@ -1,4 +1,4 @@
-# Macro placement: the partition column on the west edge, SRAM columns east of the top strip
+# Macro placement: port buffer channel and partition column on the west edge, SRAM columns east of the top strip
 source flow/common.tcl
 source flow/top_common.tcl
 
@@ -11,7 +11,8 @@ set core [$block getCoreArea]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 
-# Partitions, port 0 at the north, pins facing the top strip on the east
+# Partitions, port 0 at the north, pins facing the top strip on the east.
+# The channel west of the column holds the rx port buffers.
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(PARTITION_BLOCK)} continue
@@ -24,14 +25,16 @@ set partition_master [$partition_master getMaster]
 set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
 set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
 set row 0.27
+set column_left [expr {$margin + [port_channel_width]}]
+puts [format "port channel %.3f um, partitions from %.3f um" [port_channel_width] $column_left]
 dict for {port inst} $partitions {
   set y [placed_partition_bottom $port $core_bottom $core_top $partition_height]
   dict set latitude $port [expr {$y + $partition_height / 2}]
-  place_macro -macro_name [$inst getName] -location [list $margin $y] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list $column_left $y] -orientation R0 -exact
 }
 
 # Channels between partitions, and the space above and below the column, stay free of cells.
-set column_right [expr {$margin + $partition_width + $::env(MACRO_HALO)}]
+set column_right [expr {$column_left + $partition_width + $::env(MACRO_HALO)}]
 set edges [list $core_top]
 for {set port 0} {$port < 4} {incr port} {
   set y [ord::dbu_to_microns [[[dict get $partitions $port] getBBox] yMin]]
@@ -57,7 +60,7 @@ lassign [die_plan $partition_width $partition_height $top_area $sram_kinds $sram
 set die_right [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set column_step [expr {$::env(SRAM_CHANNEL) + $sram_width}]
 set first_column [expr {$die_right - $margin - [llength $columns] * $column_step}]
-puts [format "top strip from %.2f to %.2f um" [expr {$margin + $partition_width + $::env(MACRO_HALO)}] $first_column]
+puts [format "top strip from %.2f to %.2f um" $column_right $first_column]
 
 set srams {}
 foreach inst [$block getInsts] {
@@ -129,5 +132,99 @@ foreach inst [$block getInsts] {
   }
 }
 puts "$removed taps removed from the channels"
+
+# Port buffers
+# A port wired to a partition pin alone gets a buffer of its own. The port
+# net and the buffer are dont-touch, so that buffer_ports adds no second
+# buffer and no repair step resizes or removes it, and so is the net into
+# the partition, which keeps its hold buffers off as before.
+lassign $::env(MIN_BUF_CELL_AND_PORTS) buffer_name buffer_in buffer_out
+set buffer_master [[ord::get_db] findMaster $buffer_name]
+set buffer_width [$buffer_master getWidth]
+set die [$block getDieArea]
+
+# Channel rows by latitude, each with its taps
+set column_x [ord::microns_to_dbu $column_left]
+set site_width 0
+set channel_rows {}
+foreach row_object [$block getRows] {
+  set box [$row_object getBBox]
+  if {[$box xMax] > $column_x} continue
+  dict set channel_rows [$box yMin] $row_object
+  dict set taken [$box yMin] {}
+  dict set next_free [$box yMin] [$box xMin]
+  set site_width [[$row_object getSite] getWidth]
+}
+if {![dict size $channel_rows]} { flow_error "no rows in the port channel" }
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box xMax] > $column_x || ![dict exists $taken [$box yMin]]} continue
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+set ports {}
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || ![[[[lindex $iterms 0] getInst] getMaster] isBlock]} continue
+  set box [$term getBBox]
+  lappend ports [list $term [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set placed 0
+set floating 0
+set slots {}
+set untouchable {}
+foreach entry [lsort -integer -index 1 $ports] {
+  lassign $entry term y
+  set net [$term getNet]
+  set iterm [lindex [$net getITerms] 0]
+  regsub -all {[^A-Za-z0-9_]+} [$term getName] _ base
+  set base [string trimright $base _]
+  set buffer [odb::dbInst_create $block $buffer_master "${base}_buffer"]
+  set inner [odb::dbNet_create $block "${base}_buffered"]
+  $iterm disconnect
+  if {[$term getIoType] eq "INPUT"} {
+    [$buffer findITerm $buffer_in] connect $net
+    [$buffer findITerm $buffer_out] connect $inner
+  } else {
+    [$buffer findITerm $buffer_in] connect $inner
+    [$buffer findITerm $buffer_out] connect $net
+  }
+  $iterm connect $inner
+  lappend untouchable $net $inner $buffer
+
+  # An rx pin's buffer sits in the channel row at its latitude, one site
+  # apart from the taps and from its neighbours. Ports on other edges have
+  # rows beside them, so global placement places theirs.
+  if {[[$term getBBox] xMin] != [$die xMin]} {
+    incr floating
+    continue
+  }
+  set row_y [expr {[$core yMin] + ($y - [$core yMin]) / [ord::microns_to_dbu $row] * [ord::microns_to_dbu $row]}]
+  if {![dict exists $channel_rows $row_y]} { flow_error "no channel row under [$term getName]" }
+  set row_object [dict get $channel_rows $row_y]
+  set x [expr {[dict get $next_free $row_y] + $site_width}]
+  foreach interval [lsort -integer -index 0 [dict get $taken $row_y]] {
+    lassign $interval left right
+    if {$x < $right + $site_width && $left < $x + $buffer_width + $site_width} { set x [expr {$right + $site_width}] }
+  }
+  if {$x + $buffer_width > [[$row_object getBBox] xMax]} {
+    flow_error "channel row at [ord::dbu_to_microns $row_y] um has no room for [$term getName]"
+  }
+  dict set next_free $row_y [expr {$x + $buffer_width}]
+  dict incr slots $row_y
+  $buffer setOrient [$row_object getOrient]
+  $buffer setLocation $x $row_y
+  # FIRM is the database's name for DEF's FIXED.
+  $buffer setPlacementStatus FIRM
+  incr placed
+}
+puts "port buffers: $placed in the channel, $floating left to placement, at most [tcl::mathfunc::max 0 {*}[dict values $slots]] to a row"
+
+# Global connection skips dont-touch instances, so the buffers get their
+# supplies first.
+connect_supplies
+foreach object $untouchable { $object setDoNotTouch 1 }
 
 save_stage macros

@@ -19,3 +19,17 @@ proc placed_partition_bottom {port core_bottom core_top partition_height} {
   }
   flow_error "no row edge on the $::env(PIN_LAYER_H) track grid near [ord::dbu_to_microns $wanted] um"
 }
+
+# Width of the port buffer channel between the die's west edge and the
+# partition column, in microns. Its rows get their supply only from the
+# first M5 strap pair of the core grid (0.12 um straps 0.072 um apart, the
+# first centred half a strap pitch in from the core edge, as in pdn.tcl), so
+# they must run past that pair, and the partition's halo lies beyond them.
+# The width is a multiple of 0.432 um to keep the partition on the site and
+# M5 grids.
+proc port_channel_width {} {
+  set strap_east [expr {$::env(GRID_STRAP_PITCH) / 2 + 0.06 + 0.072 + 0.12}]
+  set width [snap_up [expr {$strap_east + 0.1 + $::env(MACRO_HALO)}] 0.432]
+  if {$width > 12.0} { flow_error "port channel of $width um is over the 12 um channel limit" }
+  return $width
+}

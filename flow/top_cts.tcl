@@ -68,10 +68,9 @@ if {$pass ne "tree"} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   report_single cts_${pass}_before $corner
-  # Nets from a pin straight into a partition take no hold buffers. The
-  # 1 um between the die edge and the partition has no rows, so the buffers
+  # Nets from a pin straight into a partition take no hold buffers, which
   # went to the logic strip, and their wires over the partitions overflowed
-  # M6 in global routing.
+  # M6 in global routing. The rx port buffers' nets are dont-touch already.
   set direct [direct_partition_nets]
   if {[llength $direct]} { set_dont_touch [get_nets $direct] }
   if {$pass eq "hold"} {

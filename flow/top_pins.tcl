@@ -17,8 +17,9 @@ set height [ord::dbu_to_microns [$partition getHeight]]
 set core [$block getCoreArea]
 set rules {}
 # Each port's streams sit at its partition's latitude, port 0 at the north.
-# An rx pin faces its partition pin on the same layer and track, because
-# the 1 um between the die edge and the partition has room for no jogs.
+# An rx pin faces its partition pin on the same layer and track, so that
+# the pin, its buffer in the channel and the partition pin share one M4
+# track with no jogs.
 set pin_edge [ord::dbu_to_microns [$die xMin]]
 for {set port 0} {$port < 4} {incr port} {
   set south [placed_partition_bottom $port [ord::dbu_to_microns [$core yMin]] [ord::dbu_to_microns [$core yMax]] $height]
@@ -36,7 +37,7 @@ for {set port 0} {$port < 4} {incr port} {
 }
 # North and south pins stay east of the partition column, over the rows
 # where their buffers and registers are placed.
-set east [expr {$::env(CORE_MARGIN) + [ord::dbu_to_microns [$partition getWidth]] + $::env(MACRO_HALO)}]
+set east [expr {$::env(CORE_MARGIN) + [port_channel_width] + [ord::dbu_to_microns [$partition getWidth]] + $::env(MACRO_HALO)}]
 lappend rules {scan_clk} [list top $east $die_width]
 lappend rules {scan_*} [list bottom $east $die_width]
 lappend rules {*} [list top $east $die_width]

@@ -5,7 +5,7 @@ LEVEL_KIND       = partition
 RTL_LIST         = rtl/tsn_port.f
 SDC_FLOW         = constraints/tsn_port.sdc
 ASYNC_INPUTS     = 
-STAGES           = synth floorplan pins pdn scan gplace place placed_abstract cts route fill final abstract
+STAGES           = synth floorplan pins pdn scan gplace place placed_abstract cts route eco fill final abstract
 
 # Synthesis
 CLOCK_PERIOD     = 889
@@ -90,11 +90,31 @@ ROUTE_HOLD_MARGIN       = 15
 STAGE_VARIABLES_route   = MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT SETUP_MARGIN ROUTE_HOLD_MARGIN
 EXTRA_INPUTS_route      = flow/timing.tcl
 
+# Routed ECO
+# Slew, setup and hold are repaired at SS, then hold at FF, on the extracted
+# wires, each pass in a session of its own, and the block is routed again
+# after each. Each new route moves the slew of the long port nets by a few
+# ps (one port input 2 ps over the limit in run P10, another 3 ps over after
+# an ECO repaired with 15 ps to spare), so the slew repair keeps 30 ps.
+SCRIPT_eco            = route_eco
+ECO_PASSES            = setup hold
+VIEW_CORNERS_eco      = $(ECO_PASSES)
+ECO_ESTIMATE          = spef
+ECO_SLEW_MARGIN       = 30
+ECO_SETUP_MARGIN      = 15
+ECO_HOLD_MARGIN       = 10
+STAGE_VARIABLES_eco   = ECO_PASSES ECO_ESTIMATE ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN RCX_RULES \
+  MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT
+EXTRA_INPUTS_eco      = flow/timing.tcl
+
 # Fill, extraction and stream
 # Rows take fill of their neighbours' threshold voltage, so every flavour is listed.
 SCRIPT_fill           = final
 FILL_CELLS            = $(foreach tag,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(tag)))
-STAGE_VARIABLES_fill  = FILL_CELLS RCX_RULES KLAYOUT_TECH GDS_LIBRARIES
+# The clock insertion that the top balances against is measured behind the
+# top's clock feed buffer.
+PARTITION_CLOCK_DRIVER = BUFx12f_ASAP7_75t_L
+STAGE_VARIABLES_fill  = FILL_CELLS RCX_RULES KLAYOUT_TECH GDS_LIBRARIES PARTITION_CLOCK_DRIVER
 EXTRA_INPUTS_fill     = flow/timing.tcl flow/stream_gds.py
 
 # Final ECO

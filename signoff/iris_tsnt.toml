@@ -41,6 +41,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
 
+# Outputs that the specification holds at 0
+[[allow]]
+what = "constant_output"
+names = ["cap_event_verdict[3]", "cap_event_verdict[4]"]
+reason = "every event carries an engine verdict, whose path field (verdict bits 4:3) is 0"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the AXI4-Lite slave answers only OKAY or SLVERR, so bit 0 of each response is 0"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_half_n", "rst_qtr_n"]
