@@ -111,6 +111,16 @@ includes the four partitions and the 16 SRAMs as blocks.
      - 0
      - 0
      - 5445.9
+   * - P11
+     - ``tsn_port``
+     - a30cc2c, 8 threads
+     - routed ECO, views, whole sign-off run
+     - +18.7
+     - 0
+     - +8.4 (SS, sign-off)
+     - 0
+     - 0
+     - 5464.8
    * - T1
      - ``iris_tsnt``
      - scripts of 3effba5 with 26.67 ps of ``clk_core`` uncertainty, 8 threads
@@ -146,9 +156,9 @@ T3 is the top's first routed run (see its record): its setup and hold are
 the flat timing's, with both netlists and their SPEF, at SS for setup and FF
 for hold.
 
-``signoff.csv`` is written by ``signoff run signoff/tsn_port.toml --record``
-on the build of run P10; a whole run compares its main figures with it. That
-run gave every check a pass but ``electrical``, open on one port slew.
+``signoff.csv`` is written by ``signoff run ... --record``. The partition's
+row comes from run P11, which reads ``SIGNOFF PASS``; a whole run compares
+its main figures with it.
 
 Records:
 
@@ -164,6 +174,8 @@ Records:
   cells, SLVT swap stage and repeated reset stage (P5 to P10).
 * ``t3_iris_tsnt_route.rst``: the top's clock tree, routing, GDS and first
   whole sign-off run (T3).
+* ``p11_tsn_port_eco.rst``: the routed ECO stage and the partition's first
+  ``SIGNOFF PASS`` (P11).
 
 Pictures: ``tsn_port_place.png`` (P3), ``tsn_port_final.png`` (P4, the filled
 rows with the M5 wiring in red), ``iris_tsnt_place.png`` (T1) and
