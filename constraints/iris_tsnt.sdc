@@ -112,4 +112,9 @@ if {$sdc_mode eq "flow"} {
   set_input_delay {*}$outside -min 0 $test_inputs
   set_output_delay {*}$outside -max $budget [get_ports scan_out*]
   set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+  # In shift the AXI and capture-controller inputs reach their clk_half and
+  # clk_qtr registers on scan_clk, and the shift mode times them against its
+  # mean arrival. Their hold is repaired against it here as well (run T4:
+  # 44 AXI inputs 44 ps short at SS in shift).
+  set_input_delay {*}$outside -min 0 -add_delay [concat $axi_inputs [get_ports cap_rearm]]
 }

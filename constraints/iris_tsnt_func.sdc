@@ -15,5 +15,7 @@ set outside [at_mean_arrival clk_core]
 set budget [expr {0.40 * $core_period}]
 set_input_delay {*}$outside -max $budget [get_ports {scan_in* scan_clk}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_clk}]
-set_output_delay {*}$outside -max $budget [get_ports scan_out*]
+# A scan output carries the last flop of its chain, which nothing samples in
+# functional mode, so it keeps only 5% of the cycle outside.
+set_output_delay {*}$outside -max [expr {0.05 * $core_period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

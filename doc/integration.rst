@@ -193,6 +193,11 @@ Test
 so no shift path crosses between trees and no chain has a lockup latch:
 chains 24 and 25 hold ``clk_core`` flops, 26 to 29 ``clk_half`` flops and 30
 and 31 ``clk_qtr`` flops.
+In functional mode nothing samples ``scan_out``, which then carries the
+last flop of each chain, so the functional constraints keep only 5% of the
+``clk_core`` cycle outside it. Every port has a buffer at the top: the
+``rx`` pins' buffers stand in a channel of rows along the west edge, at each
+pin's latitude.
 
 Sign-off status
 ---------------

@@ -520,6 +520,19 @@ SRAM columns (run T1). The partition is wider and flatter than the estimate
 above, because its area came out 16% larger and the SRAM stacks, centred on
 each partition with 1.08 um gaps, fit a 76.68 um partition.
 
+Each ``rx`` port has a BUFx2 at the top, because sign-off wants a buffer at
+every port and the partition's own input buffers sit inside a hardened
+block. The buffers stand in a channel of rows between the die's west edge
+and the partition column, at most three to a row, each at its pin's
+latitude so that pin, buffer and partition pin share one M4 track. The
+channel is 8.208 um wide because its rows take their supply from the first
+M5 strap pair of the core grid, which lies 6.7 um in from the core edge, and
+the partition's halo lies beyond it. The channel moves the partitions east,
+and the die grows by its width rather than narrowing the logic strip: with a
+12 um strip the routing stage's wire buffers found no free rows. The top's
+utilization target is therefore 38%, which sets the plan by width (die
+243.216 x 365.040 um, strip 20 um, run T4).
+
 Macros
 ~~~~~~
 

@@ -52,7 +52,7 @@ for {set round 1} {$round <= 10} {incr round} {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       set inst [$block findInst [get_full_name [$pin instance]]]
-      if {$inst eq "NULL" || [string match clk* [$inst getName]]} continue
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [string match clk* [$inst getName]]} continue
       set master [$inst getMaster]
       set twin [slvt_twin $master]
       if {$twin eq ""} continue
@@ -72,7 +72,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] {
       set inst [$block findInst [get_full_name [$driver instance]]]
-      if {$inst eq "NULL"} continue
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
       set twin [slvt_twin [$inst getMaster]]
       if {$twin eq ""} continue
       dict set swapped [$inst getName] [[$inst getMaster] getName]

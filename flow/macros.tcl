@@ -134,10 +134,12 @@ foreach inst [$block getInsts] {
 puts "$removed taps removed from the channels"
 
 # Port buffers
-# A port wired to a partition pin alone gets a buffer of its own. The port
-# net and the buffer are dont-touch, so that buffer_ports adds no second
-# buffer and no repair step resizes or removes it, and so is the net into
-# the partition, which keeps its hold buffers off as before.
+# A port wired to a partition pin alone gets a buffer of its own. For an rx
+# pin the port net, the buffer and the net into the partition are
+# dont-touch, so that buffer_ports adds no second buffer, no repair step
+# resizes or removes it and no hold buffer goes on the nets. The scan pins
+# on the south edge are far from their partition pins, and their nets are
+# left to repair (run T4: 374 ps of slew with them dont-touch).
 lassign $::env(MIN_BUF_CELL_AND_PORTS) buffer_name buffer_in buffer_out
 set buffer_master [[ord::get_db] findMaster $buffer_name]
 set buffer_width [$buffer_master getWidth]
@@ -192,7 +194,6 @@ foreach entry [lsort -integer -index 1 $ports] {
     [$buffer findITerm $buffer_out] connect $net
   }
   $iterm connect $inner
-  lappend untouchable $net $inner $buffer
 
   # An rx pin's buffer sits in the channel row at its latitude, one site
   # apart from the taps and from its neighbours. Ports on other edges have
@@ -201,6 +202,7 @@ foreach entry [lsort -integer -index 1 $ports] {
     incr floating
     continue
   }
+  lappend untouchable $net $inner $buffer
   set row_y [expr {[$core yMin] + ($y - [$core yMin]) / [ord::microns_to_dbu $row] * [ord::microns_to_dbu $row]}]
   if {![dict exists $channel_rows $row_y]} { flow_error "no channel row under [$term getName]" }
   set row_object [dict get $channel_rows $row_y]

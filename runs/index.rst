@@ -151,14 +151,35 @@ includes the four partitions and the 16 SRAMs as blocks.
      - 0 after 4 extra iterations
      - 0
      - 59552.6
+   * - T4
+     - ``iris_tsnt``
+     - a30cc2c with the P11 partition, 8 threads
+     - routed ECO, GDS, views, whole sign-off run
+     - -84.5 (flat)
+     - -376.0 (flat)
+     - +0.4 (FF, flat)
+     - 0
+     - 0
+     - 59650.5
+   * - T5
+     - ``iris_tsnt``
+     - T4 with the scan pin nets repairable and the AXI shift hold constraints, 8 threads
+     - routed ECO, GDS, views, whole sign-off run
+     - +13.8 (flat)
+     - 0 (flat)
+     - -2.8 (FF, flat)
+     - 0
+     - 0
+     - 59671.7
 
-T3 is the top's first routed run (see its record): its setup and hold are
-the flat timing's, with both netlists and their SPEF, at SS for setup and FF
-for hold.
+The top's routed runs give the flat timing's setup and hold, with both
+netlists and their SPEF, at SS for setup and FF for hold. T4's setup misses
+are the scan output paths, which T5's functional SDC gives 5% outside.
 
 ``signoff.csv`` is written by ``signoff run ... --record``. The partition's
-row comes from run P11, which reads ``SIGNOFF PASS``; a whole run compares
-its main figures with it.
+row comes from run P11, which reads ``SIGNOFF PASS``, and the top's from run
+T5, which reads ``SIGNOFF OPEN``; a whole run compares its main figures with
+them.
 
 Records:
 
@@ -176,10 +197,13 @@ Records:
   whole sign-off run (T3).
 * ``p11_tsn_port_eco.rst``: the routed ECO stage and the partition's first
   ``SIGNOFF PASS`` (P11).
+* ``t4_t5_iris_tsnt_eco.rst``: the top's rx port buffers, scan chains by
+  clock tree, bump plan and mesh, routed clock balance and sign-off runs (T4
+  and T5).
 
 Pictures: ``tsn_port_place.png`` (P3), ``tsn_port_final.png`` (P4, the filled
 rows with the M5 wiring in red), ``iris_tsnt_place.png`` (T1) and
-``iris_tsnt_final.png`` (T3, routed, with the M5 wiring in red), made by
+``iris_tsnt_final.png`` (T5, routed, with the M5 wiring in red), made by
 ``make image``. In the top picture the four partitions are the grey column on
 the west, port 0 at the north, and the SRAM columns lie east of the top
 logic strip.

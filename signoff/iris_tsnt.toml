@@ -62,6 +62,18 @@ reason = "asynchronous reset pins, each released through the synchronizer of its
 # project: time of day and the phase outputs face registered neighbours like
 # the frame streams. In shift mode every pin gets 40% of scan_clk outside,
 # because scan_en already spends about half the cycle inside a partition.
+# In functional mode a scan output carries the state of the last flop of its
+# chain, which nothing outside samples, so it keeps only 5% of the clk_core
+# cycle outside. The partitions' chains end up to 350 um from the scan pins
+# on the south edge.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[timing.port]]
 name = ["tod_ns*", "half_phase", "qtr_phase", "clk_core", "scan_clk", "rst_*", "scan_*"]
 modes = ["func"]

@@ -11,48 +11,49 @@ the shared logic and 16 SRAMs.
 
 ![routed top: partitions on the west, SRAM columns on the east](runs/iris_tsnt_final.png)
 
-The design is **not signed off**. The status of each target is below, and
-every open item stands in `signoff/pending` with its figure. The RTL is
-frozen (see `doc/plan.rst`).
+The design is **not signed off**. The partition reads `SIGNOFF PASS`; the
+top is open on a few slews and hold paths at its boundaries and on the
+skew of its `clk_half` tree. Every open item stands in `signoff/pending`
+with its figure. The RTL is frozen (see `doc/plan.rst`).
 
 ## Targets and results
 
 Figures at the slow corner use 5% derates and the specification's
 uncertainty. The partition figures come from its whole sign-off run on run
-P10; the top figures from run T3, routed with the P10 partition as a block.
-Runs are listed in `runs/index.rst`.
+P11; the top figures from run T5, routed with the P11 partition as a block,
+and from the project's checks on it. Runs are listed in `runs/index.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | event rate, sustained minimum frames on four ports | at least 148.8 events/us | 150 events/us | bench `workload` |
 | latency of every word | exactly 48 `clk_core` cycles | 48 minimum, 48 maximum | all 12 bench runs |
-| partition cells | about 25,000, at most 50,000 | 25,276 synthesized, 34,837 placed | P10 |
-| top cells of its own | about 17,000, at most 34,000 | 20,533 synthesized with 4 partitions and 16 SRAMs as instances; 29,697 placed | T3 |
-| setup at SS, 889 ps | no negative slack | partition +1.2 ps (sign-off); top top -36.9 ps (sign-off), -49.1 ps in flat timing (missed) | P10, T3 |
-| hold at SS and FF | no negative slack | partition +14.5 ps SS, +7.6 ps FF (sign-off); top top -5.8 ps FF, -43.8 ps SS in shift (sign-off); flat -26.2 ps SS, -13.9 ps FF (missed) | P10, T3 |
-| insertion delay | 600 ps `clk_core`, 715 ps divided, pin to leaves | flat, at SS: `clk_core` 633.5 ps (missed), `clk_half` 660.8 ps, `clk_qtr` 594.6 ps | T3 |
-| skew | 100 ps in a domain and at crossings | flat, at SS: `clk_core` 133.0 ps, `clk_core` to `clk_half` 125.0 ps (missed), to `clk_qtr` 45.3 ps | T3 |
-| SLVT share | at most 32% of cells | 1.27% of the flat design's cells | T3 |
-| partition utilization | 58% | 56.1% (sign-off) | P10 |
-| channels between partitions | at most 12 um | 10.26 um | T3 |
-| routing layers | M1 to M5 partition, M1 to M7 top | partition signals on M2 to M5; top signals on M2 to M7 | P10, T3 |
-| static IR drop | 0.4% partition, 2.6% top | partition 0.32%; top top 4.21% VDD, 6.77% VSS with the bumps as sources (missed) | P10, T3 |
-| DRC and LVS | clean | partition: no violation beyond a stock block's, LVS clean; top top: no router violation, no DRC violation beyond a stock block's in the windows drawn, LVS traced with the SRAMs as black boxes | P10, T3 |
-| mutants caught | 26 of 30 and 14 of 20 | partition 26 of 30 and 18 of 20; top top 29 of 30 and 19 of 20 | P10, T3 |
-| coverage | 90% of lines and branches | partition 99.1% of lines, 98.2% of branches; top top 99.5% of lines, 98.6% of branches | P10, T3 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (one port slew 2.2 ps over); top top SIGNOFF OPEN (24 checks pass; structure, electrical, slack, clocks, ir and levels open) | P10, T3 |
+| partition cells | about 25,000, at most 50,000 | 25,276 synthesized, 35,062 placed | P11 |
+| top cells of its own | about 17,000, at most 34,000 | 20,533 synthesized with 4 partitions and 16 SRAMs as instances; 29,634 placed | T5 |
+| setup at SS, 889 ps | no negative slack | partition +18.7 ps (sign-off); top +34.9 ps (sign-off), +13.8 ps in flat timing | P11, T5 |
+| hold at SS and FF | no negative slack | partition +8.4 ps SS, +8.5 ps FF (sign-off); top +16.3 ps SS and -4.8 ps FF on 20 `rx` inputs, in shift -0.7 ps SS and -14.6 ps FF (missed) (sign-off); flat -3.6 ps SS, -2.8 ps FF (missed) | P11, T5 |
+| insertion delay | 600 ps `clk_core`, 715 ps divided, pin to leaves | flat, at SS: `clk_core` 570.6 ps, `clk_half` 630.4 ps, `clk_qtr` 549.1 ps | T5 |
+| skew | 100 ps in a domain and at crossings | flat, at SS: `clk_core` 78.7 ps, `clk_half` 128.6 ps (missed), `clk_core` to `clk_half` 113.0 ps (missed), to `clk_qtr` 18.8 ps | T5 |
+| SLVT share | at most 32% of cells | 1.44% of the flat design's cells | T5 |
+| partition utilization | 58% | 56.3% | P11 |
+| channels between partitions | at most 12 um | 10.26 um; the `rx` buffer channel on the west edge is 8.208 um | T5 |
+| routing layers | M1 to M5 partition, M1 to M7 top | partition signals on M2 to M5; top signals on M2 to M7 | P11, T5 |
+| static IR drop | 0.4% partition, 2.6% top | partition 0.32%; top 2.04% with the bumps as sources | P11, T5 |
+| DRC and LVS | clean | partition: no violation beyond a stock block's, LVS clean; top: no router violation, no DRC violation beyond a stock block's in the windows drawn, LVS traced with the SRAMs as black boxes | P11, T5 |
+| mutants caught | 26 of 30 and 14 of 20 | partition 26 of 30 and 18 of 20; top 29 of 30 and 19 of 20 | P11, T5 |
+| coverage | 90% of lines and branches | partition 99.1% of lines, 98.2% of branches; top 99.5% of lines, 98.6% of branches | P11, T5 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF OPEN (27 checks pass; slack, clocks and electrical open) | P11, T5 |
 
 What is closed: the RTL of both levels against the specification's bench,
 model and mutants (RTL frozen), the four-state reset simulation, the scan
 shift through every chain of both final netlists, and the partition from RTL
-to a DRC- and LVS-clean GDS with its views and a whole sign-off run open on
-a single port slew. The top is routed and streamed with the partition's GDS
-merged, and has had its first whole sign-off run. What is open at the top:
-its clock balance after routing (insertion and skew over their limits, and
-the flat setup and hold misses that follow), its IR drop over the east SRAM
-column, slew on 82 pins, the four constant outputs, and scan lockup latches.
-Each stands in `signoff/pending` with its figure, and `runs/t3_iris_tsnt_route.rst`
-gives the causes found so far.
+to a DRC- and LVS-clean GDS with its views and a whole sign-off run that
+passes. At the top, the port buffers, the constant outputs, the IR drop, the
+`clk_core` insertion and skew and the functional setup are closed. What is
+open at the top: hold at FF on the `rx` inputs into the partitions (their
+nets are dont-touch through the buffer channel), a 0.7 ps shift hold miss,
+slew on 5 pins, 13 register clock pins at 65 ps of slew at TT, and the
+`clk_half` skew and its crossing skew to `clk_core`, set by one gated branch
+of the tree builder. `runs/t4_t5_iris_tsnt_eco.rst` gives the causes.
 
 ## Using the repository
 
@@ -74,13 +75,15 @@ modes at SS and FF, clock insertion and skew, SLVT share, utilization and
 channel width), the scan shift simulation through every chain of both final
 netlists and the four-state reset simulation. A stage is rebuilt when the
 content of its inputs or settings changes. The target has not yet been run
-in one piece from a clean checkout: for runs P10 and T3 its stages were run
+in one piece from a clean checkout: for runs P11 and T5 its stages were run
 level by level, and its checks on the result.
 
 Other targets: `make STAGE LEVEL=tsn_port|iris_tsnt`, where the stages are
-`synth floorplan pins pdn scan gplace place cts route fill final abstract`
-(the top adds `macros` and builds the partition's views first; `final` is
-an SLVT swap on the filled layout), `make image LEVEL=... IMAGE_STAGE=...`
+`synth floorplan pins pdn scan gplace place cts route eco fill final abstract`
+(the top adds `macros` and builds the partition's views first; `eco`
+repairs the routed layout on its extracted wires and routes it again, and at
+the top also rebalances the clock branches; `final` is an SLVT swap on the
+filled layout), `make image LEVEL=... IMAGE_STAGE=...`
 for a layout picture, `make power-sources LEVEL=iris_tsnt` for the bump feed
 points (the committed copy is `signoff/iris_tsnt_power.toml`, compared by
 sign-off's `rebuilt` check), `make cases` to regenerate the bench's stimulus
