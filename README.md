@@ -30,11 +30,11 @@ and from the project's checks on it. Runs are listed in `runs/index.rst`.
 | partition cells | about 25,000, at most 50,000 | 25,276 synthesized, 35,062 placed | P11 |
 | top cells of its own | about 17,000, at most 34,000 | 20,533 synthesized with 4 partitions and 16 SRAMs as instances; 29,634 placed | T5 |
 | setup at SS, 889 ps | no negative slack | partition +18.7 ps (sign-off); top +34.9 ps (sign-off), +13.8 ps in flat timing | P11, T5 |
-| hold at SS and FF | no negative slack | partition +8.4 ps SS, +8.5 ps FF (sign-off); top +16.3 ps SS and -4.8 ps FF on 20 `rx` inputs, in shift -0.7 ps SS and -14.6 ps FF (missed) (sign-off); flat -3.6 ps SS, -2.8 ps FF (missed) | P11, T5 |
+| hold at SS and FF | no negative slack | partition +8.4 ps SS, +8.5 ps FF (sign-off); top +16.3 ps SS, -4.8 ps FF on 20 `rx` inputs, in shift -0.7 ps SS and -14.6 ps FF (sign-off, missed); flat -3.6 ps SS, -2.8 ps FF (missed) | P11, T5 |
 | insertion delay | 600 ps `clk_core`, 715 ps divided, pin to leaves | flat, at SS: `clk_core` 570.6 ps, `clk_half` 630.4 ps, `clk_qtr` 549.1 ps | T5 |
 | skew | 100 ps in a domain and at crossings | flat, at SS: `clk_core` 78.7 ps, `clk_half` 128.6 ps (missed), `clk_core` to `clk_half` 113.0 ps (missed), to `clk_qtr` 18.8 ps | T5 |
 | SLVT share | at most 32% of cells | 1.44% of the flat design's cells | T5 |
-| partition utilization | 58% | 56.3% | P11 |
+| partition utilization | 58% | 56.3% (sign-off) | P11 |
 | channels between partitions | at most 12 um | 10.26 um; the `rx` buffer channel on the west edge is 8.208 um | T5 |
 | routing layers | M1 to M5 partition, M1 to M7 top | partition signals on M2 to M5; top signals on M2 to M7 | P11, T5 |
 | static IR drop | 0.4% partition, 2.6% top | partition 0.32%; top 2.04% with the bumps as sources | P11, T5 |
