@@ -100,10 +100,12 @@ synchronizer and two plain stages, the slave can still accept a transfer up to
 6 ``clk_core`` cycles after ``rst_core_n`` falls and up to 10 after
 ``rst_half_n`` or ``rst_qtr_n`` falls. ``rst_half_n`` is also the reset of
 the AXI4-Lite interface itself: a transfer in progress when it takes effect
-ends without a response, so the fabric must be reset with it. If that happens while a partition
+ends without a response, so the fabric must be reset with it. When a core or
+``clk_qtr`` reset, or a partition's reset pipeline, starts while a partition
 register access is outstanding, the access ends with ``SLVERR`` (read data 0),
-and a reply from the partition that arrives afterwards is discarded. Every
-accepted access therefore gets exactly one response.
+and a reply from the partition that arrives afterwards is discarded. Outside a
+``clk_half`` reset every accepted access therefore gets exactly one response.
+The outcome for each kind of access is given under "Where requests meet".
 
 Each reset has a synchronizer in its own domain. Its output passes two more
 plain registers of that domain before it is distributed, so reset assertion is
@@ -441,10 +443,21 @@ Address bits 1:0 are ignored.
 
 An SRAM entry is read or written as 32-bit words, lowest bits at the lowest
 address. A write to any word but the highest of an entry goes to a staging
-register, one for all SRAM windows. A write to the highest word writes the whole entry from the staging
-register and the new word. A read returns the addressed word of the entry as it
-is in the SRAM. A gate list entry holds the interval in ns in ``[31:0]`` and the
-gate states in ``[39:32]``. Bits 63:40 are ignored.
+register, one for all SRAM windows. A write to the highest word writes the
+whole entry from the staging register and the new word. A read returns the
+addressed word of the entry as it is in the SRAM. A gate list entry holds the
+interval in ns in ``[31:0]`` and the gate states in ``[39:32]``. Bits 63:40
+are ignored.
+
+The staging register holds three words, of which a 64-bit entry uses only the
+lowest. It keeps its contents after the highest word is written and is cleared
+only by a ``clk_half`` reset. Reads, writes refused with ``SLVERR`` and the
+ignored writes to the operational gate lists leave it unchanged. Because every
+window and every port share it, a lower word goes into the next entry whose
+highest word is written, wherever that entry is. For example, writing word 0 of
+a stream table entry, then word 0 of a stream state entry, then word 1 of the
+table entry gives the table entry the state's word 0. Software must therefore
+write the words of one entry without SRAM writes to other entries between them.
 
 .. list-table:: Top registers
    :header-rows: 1
@@ -590,20 +603,134 @@ class from its priority (3 for class A, 2 for class B).
 Where requests meet
 -------------------
 
-* AXI and the engine on ``u_st[p]`` and ``u_ss[p]``: an AXI access waits while
-  an event of port p is in the engine, and the event's write-back comes first.
-  An AXI write to the state of a stream under update therefore overwrites the
-  engine's result, and a read returns the updated state.
-* AXI and the gate list streamer on one list bank: the streamer goes first and
-  the AXI access waits one ``clk_half`` cycle.
-* AXI writes to the pending list against the list swap: the list is chosen by
-  the selection in force at the ``clk_half`` edge that writes the SRAM. A write
-  on the swap edge itself goes to the list that becomes operational.
-* Events of several ports at the collector: oldest first, ties in port order.
-* A transfer against a reset: no transfer is accepted while a domain is in
-  reset, and an outstanding partition access ends with ``SLVERR``.
-* Two writes of one partition counter in one cycle cannot happen. A counter
-  written by AXI in the cycle in which it counts takes the written value.
+The tables give the outcome wherever two requests reach one SRAM bank,
+register or state in the same cycle, or while one of them is still in
+progress. An edge is a ``clk_half`` edge unless another clock is named. The
+swap edge of a port is the edge after the one that captures its ``gcl_swap``,
+and it is the edge on which the list selection changes.
+
+.. list-table:: SRAM banks
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - AXI access to ``u_st[p]`` or ``u_ss[p]`` while an event of port p is in
+       the engine, which is from the edge after the one that takes it from the
+       collector up to its state write-back, four edges in all (also when it
+       writes nothing back)
+     - The AXI access waits and is made on the first edge after the
+       write-back. An AXI write to the state of a stream under update
+       therefore overwrites the engine's result, and a read returns the
+       updated state.
+   * - AXI access to ``u_st[p]`` or ``u_ss[p]`` on the edge that takes an event
+       of port p from the collector
+     - The AXI access is made on that edge and the event's reads follow it.
+       The event sees an AXI write, so its window check uses the written
+       state and its write-back is the written entry updated. A read returns
+       the entry before the event.
+   * - AXI access to port p while the engine holds an event of another port,
+       or while an event of port p still waits in the collector
+     - The access does not wait.
+   * - AXI read of an operational gate list on an edge where the streamer
+       reads that bank
+     - The streamer goes first. The AXI read is made on the next edge on
+       which the streamer does not read.
+   * - AXI access to a pending gate list
+     - It never waits, because the streamer reads only the operational bank.
+   * - AXI access to a gate list on the swap edge
+     - The bank is chosen by the selection before the swap. A write to the
+       pending list on that edge lands in the list that becomes operational,
+       and a read of the operational list returns the list that becomes
+       pending.
+   * - Entry request (``gcl_req_valid``) captured on the same edge as
+       ``gcl_swap``
+     - It is read on the swap edge from the list that was operational. The
+       partition discards every reply to a request made before it asked for
+       the swap and asks for entries again only after ``gcl_swap_done``, so
+       the new schedule uses only the new list.
+
+.. list-table:: Registers and counters
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - AXI write (``s_axi_awvalid`` and ``s_axi_wvalid`` both high) and AXI
+       read waiting together
+     - They take turns, the write first after a reset. A write is taken only
+       in a cycle in which address and data are both valid.
+   * - Lower words of two entries written through the staging register
+     - Each write replaces that word of the one staging register, so an entry
+       gets the lower words written last in any window.
+   * - ``STAT[i]`` written in the cycle in which it counts
+     - The written value stands and that count is lost.
+   * - ``STAT[i]`` read in the cycle in which it counts
+     - The read returns the value before the count, and the count is made. A
+       read never returns a carry into the upper 16 bits without the lower
+       bits that caused it. Seen from the AXI pins, a count made within a few
+       cycles of the read can be in the result or not.
+   * - ``LOCAL_COUNT[p]`` written on the edge that adds an event's local
+       mPackets
+     - The written value stands and that event's local mPackets are not
+       added. A read on that edge returns the value before the addition.
+   * - Sequencer arm (``cap_rearm`` or ``SEQ_CTRL`` bit 0) and an event on one
+       ``clk_qtr`` edge
+     - The event is judged with the old state, so it can advance the level or
+       fire and be counted. The arm then takes effect, at level 0.
+   * - ``SEQ_COND[L]`` or ``SEQ_CTRL`` written on the ``clk_qtr`` edge that
+       judges an event
+     - The event is judged with the old values.
+   * - ``SHAPER_A_IDLE[p]`` or ``SHAPER_B_IDLE[p]`` written on the ``clk_qtr``
+       edge at which an event of that class enters the shaper
+     - That event is judged with the old slope and credit. The next event of
+       the class is the first after the write. ``SHAPER_A_HI[p]`` and
+       ``SHAPER_B_HI[p]`` written on that edge also apply from the next event.
+   * - ``CONFIG_CHANGE`` written while a change is armed
+     - A write that the partition takes before the cycle in which the change
+       fires is absorbed, so one change is made. One taken in that cycle or
+       later arms a second change, which fires at once because the change
+       time has passed. In that cycle the two swap requests reach the top as
+       one swap or as two depending on the ``clk_half`` phase, and two swaps
+       leave the list that was operational before the first change in use. To
+       avoid this, software does not write ``CONFIG_CHANGE`` while a change is
+       armed and its change time is near.
+   * - Events of several ports at the collector
+     - Oldest first, ties in port order.
+
+.. list-table:: An accepted AXI access against a reset (address and data
+   accepted, response not yet given)
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - reset
+     - access
+     - outcome
+   * - ``rst_half_n``
+     - any
+     - No response. ``s_axi_bvalid`` or ``s_axi_rvalid``, if already high,
+       falls without a handshake. A top register write is undone by the
+       reset. An SRAM write made before the reset's first edge stays, one
+       still waiting for its bank is not made, and the staging register is
+       cleared. A partition access already passed to the partition is carried
+       out there and its reply is discarded.
+   * - ``rst_core_n``
+     - partition register
+     - ``SLVERR`` with read data 0, unless the partition's reply arrived
+       first. A write may have been made before the partition's reset, which
+       clears it again.
+   * - ``rst_qtr_n``
+     - partition register
+     - ``SLVERR`` with read data 0, unless the partition's reply arrived
+       first. The partition is not in reset, so a write is made although it
+       is answered with ``SLVERR``.
+   * - ``rst_core_n`` or ``rst_qtr_n``
+     - top register or SRAM word
+     - The access completes normally. A sequencer arm written while the
+       sequencer is in reset is lost.
+   * - ``rst_core_n`` or ``rst_qtr_n``
+     - response given, not yet taken
+     - The response stays until the master takes it.
 
 Capture-controller port
 -----------------------

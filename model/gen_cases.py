@@ -1274,6 +1274,7 @@ def axi():
     register_patterns(r)
     bank_address_sweep(r)
     far_change_times(r)
+    shared_staging(r)
     r.stim.cycles = r.op_cycle + 200
     return r
 
@@ -1397,6 +1398,40 @@ def far_change_times(r):
         r.read(partition + 0x20)
         r.read(partition + 0x1C)
         r.read(partition + 0x18)
+
+
+def shared_staging(r):
+    """Entries whose lower words were last written through another window.
+
+    Every SRAM window stages its lower words in one shared register, so each
+    entry below is completed with the lower words that any window wrote last.
+    The three windows are on three different ports.
+    """
+    rows = {0} | {1 << bit for bit in range(8)}
+    for port in range(4):
+        state_port = (port + 1) % 4
+        list_port = (port + 2) % 4
+        table_slot = max(i for i in range(256) if i not in r.used[port] and i not in rows)
+        state_slot = max(i for i in range(256) if i not in r.used[state_port] and i not in rows)
+        table = 0x2000 + 0x800 * port + 8 * table_slot
+        state = 0x4000 + 0x1000 * state_port + 16 * state_slot
+        pending = 0x8000 + 0x800 * list_port + 8 * (240 + port)
+        mark = port << 8
+        r.write(state, 0x5700_0000 | mark)
+        r.write(state + 4, 0x5701_0000 | mark)
+        r.write(table, 0x7A00_0000 | mark)
+        r.write(state + 8, 0x5702_0000 | mark)
+        # state takes the table's word 0
+        r.write(state + 12, 0x5703_0000 | mark)
+        r.write(pending, 0x6C00_0000 | mark)
+        # table takes the gate list's word 0, with the valid bit clear
+        r.write(table + 4, 0x0A01_0000 | mark)
+        r.write(state, 0x5704_0000 | mark)
+        # gate list takes the state's rewritten word 0
+        r.write(pending + 4, 0x0000_006C | mark)
+        r.read_entry(table, 2)
+        r.read_entry(state, 4)
+        r.read_entry(pending, 2)
 
 
 @run

@@ -361,7 +361,7 @@ class Model:
         self.st = [dict() for _ in range(4)]
         self.ss = [dict() for _ in range(4)]
         self.gcl = [[dict(), dict()] for _ in range(4)]
-        self.staging = {}
+        self.staging = [0, 0, 0]
         self.deferred = []
         self.reset_top()
         self.reset_qtr()
@@ -376,7 +376,7 @@ class Model:
         self.seq_cond = [0] * 4
         self.shaper_idle = [[0, 0] for _ in range(4)]
         self.shaper_hi = [[0, 0] for _ in range(4)]
-        self.staging = {}
+        self.staging = [0, 0, 0]
 
     def reset_qtr(self):
         self.shaper = [[ShaperClass(), ShaperClass()] for _ in range(4)]
@@ -802,13 +802,15 @@ class Model:
             if entry is None:
                 raise ValueError(f"read of an SRAM entry never written: {name} {index}")
             return 0, (entry >> (32 * word)) & MASK32
-        stage = self.staging.setdefault(name, [0] * words)
-        stage[word] = data
-        if word == words - 1:
-            value = 0
-            for i in range(words):
-                value |= stage[i] << (32 * i)
-            bank[index] = value
+        # One staging register serves every window, so lower words written to
+        # one window go into the next entry completed in any window
+        if word < words - 1:
+            self.staging[word] = data
+            return 0, 0
+        value = data << (32 * word)
+        for i in range(words - 1):
+            value |= self.staging[i] << (32 * i)
+        bank[index] = value
         return 0, 0
 
     def top_register(self, addr, write, data):

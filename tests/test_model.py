@@ -159,3 +159,24 @@ def test_window_across_a_wrap_of_the_low_timestamp_bits():
     model = r.build()
     flags = [model.expect[0][end].verdict & m.WINDOW_VIOLATION for end in ends]
     assert flags == [m.WINDOW_VIOLATION, 0, m.WINDOW_VIOLATION]
+
+
+def test_one_staging_register_for_every_window():
+    import gen_cases as g
+    r = g.Run("unit", 3, cycles=2000)
+    table = 0x2000 + 0x800 * 2 + 8 * 7
+    state = 0x4000 + 0x1000 * 1 + 16 * 9
+    r.write(state, 0x11)
+    r.write(state + 4, 0x22)
+    r.write(table, 0x33)
+    r.write(state + 8, 0x44)
+    r.write(state + 12, 0x55)
+    # neither an ignored write nor a refused one reaches the staging register
+    r.write(0xA000, 0x66)
+    r.write(state, 0x77, strb=0x3)
+    r.write(table + 4, 0x88)
+    r.read_entry(table, 2)
+    r.read_entry(state, 4)
+    r.build()
+    reads = [op.expect_data for op in r.stim.axi[-6:]]
+    assert reads == [0x33, 0x88, 0x33, 0x22, 0x44, 0x55]
