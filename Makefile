@@ -11,6 +11,8 @@ PYTHON  ?= python3
 
 include flow/$(LEVEL).mk
 include flow/checks.mk
+include flow/images.mk
+include flow/handoff.mk
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD_DIR := build/flow/$(LEVEL)
@@ -31,6 +33,12 @@ PRIMARY_TAG := $(call vt_tag,$(PRIMARY_VT))
 SLOW_LIBS := $(addprefix $(LIB_CACHE)/,$(call cell_libs,SS))
 FAST_LIBS := $(addprefix $(LIB_CACHE)/,$(call cell_libs,FF))
 TYPICAL_LIBS := $(addprefix $(LIB_CACHE)/,$(call cell_libs,TT))
+# Sequential views for the shift mode, whose clock gates pass the clock with
+# scan_en held at 1 (scripts/gate_lib.awk)
+GATED_LIB_DIR := $(LIB_CACHE)/gated
+gated_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(GATED_LIB_DIR)/$(notdir $(lib)),$(lib)))
+SHIFT_SLOW_LIBS := $(call gated_libs,$(SLOW_LIBS))
+SHIFT_FAST_LIBS := $(call gated_libs,$(FAST_LIBS))
 SYNTH_LIBS := $(foreach lib,$(SLOW_LIBS),$(if $(findstring _SEQ_,$(lib)),,$(lib)))
 SYNTH_SEQ_LIB := $(LIB_CACHE)/asap7sc7p5t_SEQ_$(PRIMARY_VT)_SS_nldm_220123.lib
 MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_SRC)/$(macro).lib)
@@ -86,9 +94,16 @@ $(BUILD_DIR)/logs $(LIB_CACHE):
 	mkdir -p $@
 
 # Unpacked Liberty for Yosys and ABC
-libs: $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
+libs: $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) $(SHIFT_SLOW_LIBS) $(SHIFT_FAST_LIBS)
 $(LIB_CACHE)/%.lib: | $(LIB_CACHE)
 	if [ -f $(LIB_SRC)/$*.lib.gz ]; then zcat $(LIB_SRC)/$*.lib.gz > $@.tmp; else cp $(LIB_SRC)/$*.lib $@.tmp; fi
+	mv $@.tmp $@
+
+$(GATED_LIB_DIR):
+	mkdir -p $@
+
+$(GATED_LIB_DIR)/%.lib: $(LIB_CACHE)/%.lib scripts/gate_lib.awk | $(GATED_LIB_DIR)
+	awk -f scripts/gate_lib.awk $< > $@.tmp
 	mv $@.tmp $@
 
 # Stage keys
@@ -98,6 +113,9 @@ $(LIB_CACHE)/%.lib: | $(LIB_CACHE)
 # flow/LEVEL.mk leaves the stages before it alone.
 # A stage follows the one before it in STAGES unless PREVIOUS_stage names
 # another, and runs flow/stage.tcl unless SCRIPT_stage names another.
+# The key is checked again when the stage ends, so that a script or setting
+# edited while it ran cannot leave a result under a key it was not made
+# from.
 previous = $(or $(PREVIOUS_$(1)),$(filter-out $(1),$(shell echo $(STAGES) | tr ' ' '\n' | grep -B1 -x $(1))))
 stage_script = flow/$(or $(SCRIPT_$(1)),$(1)).tcl
 stage_inputs = flow/common.tcl $(EXTRA_INPUTS_$(1)) \
@@ -108,13 +126,15 @@ stage_command = $(if $(filter synth,$(1)),yosys -c flow/synth.tcl,\
   $(if $(VIEW_CORNERS_$(1)),for corner in $(VIEW_CORNERS_$(1)); do VIEW_CORNER=$$$$corner $(OPENROAD) $(call stage_script,$(1)) || exit 1; done,\
   $(OPENROAD) $(call stage_script,$(1))))
 
+stage_key = { sha256sum $(call stage_inputs,$(1)); \
+  echo '$(call stage_command,$(1))'; \
+  $(foreach v,$(FLOW_VARIABLES) $(STAGE_VARIABLES_$(1)),echo '$(v)=$($(v))';) \
+  $(if $(2),cat $(BUILD_DIR)/$(2).key;) } | sha256sum
+
 define stage_rules
 $(BUILD_DIR)/$(1).key: FORCE $(KEY_PREREQUISITES_$(1)) $(if $(2),$(BUILD_DIR)/$(2).key) | $(BUILD_DIR)/logs
 	@for f in $(call stage_inputs,$(1)); do test -f $$$$f || { echo "missing input $$$$f"; exit 1; }; done
-	@{ sha256sum $(call stage_inputs,$(1)); \
-	   echo '$(call stage_command,$(1))'; \
-	   $(foreach v,$(FLOW_VARIABLES) $(STAGE_VARIABLES_$(1)),echo '$(v)=$($(v))';) \
-	   $(if $(2),cat $(BUILD_DIR)/$(2).key;) } | sha256sum > $$@.new
+	@$(call stage_key,$(1),$(2)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(BUILD_DIR)/$(1).done: $(BUILD_DIR)/$(1).key $(if $(2),$(BUILD_DIR)/$(2).done) | libs
@@ -123,6 +143,8 @@ $(BUILD_DIR)/$(1).done: $(BUILD_DIR)/$(1).key $(if $(2),$(BUILD_DIR)/$(2).done) 
 	export STAGE=$(1) PREVIOUS=$(2) STAGE_DIR=$(BUILD_DIR); \
 	  $(call stage_command,$(1)) > $(BUILD_DIR)/logs/$(1).log 2>&1 || { tail -30 $(BUILD_DIR)/logs/$(1).log; exit 1; }; \
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" | tee $(BUILD_DIR)/logs/$(1).time
+	@$(call stage_key,$(1),$(2)) | cmp -s - $(BUILD_DIR)/$(1).key || \
+	  { echo "$(1): an input changed while the stage ran, so it is not marked done"; exit 1; }
 	@grep -h -E "^(FLOW|[a-z_]+: setup|[a-z_]+ (slow|fast): setup|clock [a-z_]+ (slow|fast)|detailed route:|GDS |scan |synthesized|die |top strip|[0-9]+ macros)|Chip area|Clock gates" \
 	  $(BUILD_DIR)/logs/$(1).log | head -20 || true
 	@touch $$@
@@ -184,6 +206,39 @@ cases:
 # Four-state reset simulation
 xcheck:
 	$(PYTHON) scripts/reset_xcheck.py
+
+# Worst setup and hold of each mode at SS and FF on the routed level,
+# timed as sign-off times them, beside the figures of the last sign-off run
+MODE_TIMING_DIR := build/checks/mode_timing/$(LEVEL)
+.PHONY: mode-timing
+mode-timing: libs
+	@test -f $(BUILD_DIR)/final.done || { echo "no routed $(LEVEL): make final LEVEL=$(LEVEL)"; exit 1; }
+	$(PYTHON) scripts/mode_timing.py --db $(BUILD_DIR)/final.odb --spef $(BUILD_DIR)/final.spef \
+	  --mode func=constraints/$(LEVEL)_func.sdc --mode shift=constraints/$(LEVEL)_shift.sdc \
+	  --libs slow="$(SHIFT_SLOW_LIBS) $(MACRO_LIBS) $(BLOCK_SLOW_LIBS)" \
+	  --libs fast="$(SHIFT_FAST_LIBS) $(MACRO_LIBS) $(BLOCK_FAST_LIBS)" \
+	  --signoff build/signoff/$(LEVEL) --jobs 4 --out $(MODE_TIMING_DIR)
+
+# Clock insertion, skew and crossing skew of the top after each stage from
+# the tree on, at SS and FF, the partitions by their views
+STAGE_CLOCKS_DIR := build/checks/stage_clocks
+STAGE_CLOCKS := cts:placement route:extract eco:$(BUILD_DIR)/eco_hold.spef trim:$(BUILD_DIR)/trim.spef \
+  final:$(BUILD_DIR)/final.spef
+.PHONY: stage-clocks
+stage-clocks: libs
+	@test "$(LEVEL)" = iris_tsnt || { echo "stage-clocks is for LEVEL=iris_tsnt"; exit 1; }
+	@mkdir -p $(STAGE_CLOCKS_DIR)
+	@for item in $(STAGE_CLOCKS); do for corner in slow fast; do echo "$${item%%:*} $${item#*:} $$corner"; done; done | \
+	  xargs -P 4 -n 3 sh -c 'test -f $(BUILD_DIR)/$$0.done || { echo "no $$0 stage in $(BUILD_DIR)"; exit 255; }; \
+	    libs="$(SHIFT_SLOW_LIBS) $(MACRO_LIBS) $(BLOCK_SLOW_LIBS)"; \
+	    if [ $$2 = fast ]; then libs="$(SHIFT_FAST_LIBS) $(MACRO_LIBS) $(BLOCK_FAST_LIBS)"; fi; \
+	    CLOCKS_CORNER=$$2 CLOCKS_LIBS="$$libs" CLOCKS_DB=$(BUILD_DIR)/$$0.odb CLOCKS_PARASITICS=$$1 \
+	    CLOCKS_SPEF_OUT=$(STAGE_CLOCKS_DIR)/$$0_$$2.spef CLOCKS_SDC=constraints/$(LEVEL)_func.sdc \
+	    STAGE_DIR=$(STAGE_CLOCKS_DIR) THREADS=2 $(OPENROAD) scripts/stage_clocks.tcl > $(STAGE_CLOCKS_DIR)/$$0_$$2.log 2>&1; \
+	    grep -q "^CLOCKS done" $(STAGE_CLOCKS_DIR)/$$0_$$2.log || { tail -5 $(STAGE_CLOCKS_DIR)/$$0_$$2.log; exit 255; }'
+	@for item in $(STAGE_CLOCKS); do for corner in slow fast; do \
+	  sed -n "s/^CLOCKS \(insertion\|crossing\)/$${item%%:*} $$corner \1/p" $(STAGE_CLOCKS_DIR)/$${item%%:*}_$$corner.log; \
+	done; done | tee $(STAGE_CLOCKS_DIR)/summary.txt
 
 # Power feed points of the top
 # Written from the routed top's grid; signoff/iris_tsnt_power.toml is the

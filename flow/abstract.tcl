@@ -22,6 +22,8 @@ set ::timing_view 1
 # estimated wires.
 set routed [expr {$::env(PREVIOUS) eq "final"}]
 if {$routed} {
+  # Parasitics before and after the SDC, as in flow/timing.tcl's read_timing
+  read_spef $::env(BUILD_DIR)/final.spef
   set ::clock_tree_built 1
   read_constraints $::env(SDC_FLOW)
   set_propagated_clock [all_clocks]

@@ -18,6 +18,10 @@ SLVT_LIMIT       := 32
 UTILIZATION      := 58
 CHANNEL_LIMIT    := 12
 
+# The specification sets no crossing limit between the two divided clocks,
+# so their crossing skew is reported without one.
+REPORTED_PAIRS   := clk_half:clk_qtr
+
 # Planned arrival at the crossing flops, reported but not judged
 CROSSING_TARGET  := 550
 CROSSING_WINDOW  := 40
@@ -44,20 +48,23 @@ checks:
 
 # Flat setup and hold in both modes at SS and FF. The func sessions also
 # write the clock arrivals that clock-report reads.
-flat-timing: $(SLOW_LIBS) $(FAST_LIBS) | $(CHECKS_DIR)
+# Both modes read the sequential views whose clock gates pass the clock with
+# scan_en held at 1, as sign-off does; with the kit's views every gated
+# register went unclocked in the shift mode.
+flat-timing: $(SHIFT_SLOW_LIBS) $(SHIFT_FAST_LIBS) | $(CHECKS_DIR)
 	$(PYTHON) scripts/flat_timing.py --top $(CHECK_TOP) \
 	  --netlist $(CHECK_TOP_DIR)/final.v --spef $(CHECK_TOP_DIR)/final.spef \
 	  --partition-netlist $(CHECK_PART_DIR)/final.v --partition-spef $(CHECK_PART_DIR)/final.spef \
 	  $(addprefix --instance ,$(CHECK_INSTANCES)) \
 	  --mode func=constraints/$(CHECK_TOP)_func.sdc --mode shift=constraints/$(CHECK_TOP)_shift.sdc \
-	  --slow-libs $(SLOW_LIBS) --fast-libs $(FAST_LIBS) --macro-libs $(MACRO_LIBS) \
-	  $(addprefix --crossing ,$(CROSSING_PAIRS)) \
+	  --slow-libs $(SHIFT_SLOW_LIBS) --fast-libs $(SHIFT_FAST_LIBS) --macro-libs $(MACRO_LIBS) \
+	  $(addprefix --crossing ,$(CROSSING_PAIRS) $(REPORTED_PAIRS)) \
 	  --jobs $(CHECK_JOBS) --out $(FLAT_DIR) | tee $(CHECKS_DIR)/flat_timing.log
 
 clock-report: | $(CHECKS_DIR)
 	$(PYTHON) scripts/clock_report.py $(FLAT_DIR)/func_ss.clocks $(FLAT_DIR)/func_ff.clocks \
 	  --insertion $(INSERTION_LIMITS) --skew $(DOMAIN_SKEW) \
-	  --crossing $(CROSSING_PAIRS) --crossing-skew $(CROSSING_SKEW) \
+	  --crossing $(CROSSING_PAIRS) --report-crossing $(REPORTED_PAIRS) --crossing-skew $(CROSSING_SKEW) \
 	  --target $(CROSSING_TARGET) --window $(CROSSING_WINDOW) | tee $(CHECKS_DIR)/clock_report.log
 
 slvt-share: | $(CHECKS_DIR)

@@ -26,10 +26,7 @@ detailed_placement
 # Port delays follow the built tree
 # The SDC is read again with the tree in place, so that every port delay
 # counts from the mean clock arrival at the registers.
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FLOW)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+read_timing $::env(SDC_FLOW) placement
 report_stage cts_tree
 report_corners cts_tree
 report_insertion

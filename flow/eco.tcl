@@ -16,10 +16,7 @@ define_corners slow
 foreach lib [concat $::env(SLOW_LIBS) $::env(BLOCK_SLOW_LIBS) $::env(MACRO_LIBS)] { read_liberty -corner slow $lib }
 read_db $::env(BUILD_DIR)/$previous.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FLOW)
-set_propagated_clock [all_clocks]
-read_spef $::env(BUILD_DIR)/$previous.spef
+read_timing $::env(SDC_FLOW) $::env(BUILD_DIR)/$previous.spef
 set block [ord::get_db_block]
 set db [ord::get_db]
 

@@ -2,10 +2,10 @@
 source flow/common.tcl
 source flow/timing.tcl
 
-set ::clock_tree_built 1
-load_stage $::env(PREVIOUS)
+load_libraries
+read_db $::env(BUILD_DIR)/$::env(PREVIOUS).odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 set stage_name $::env(STAGE)
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Fill
@@ -24,7 +24,7 @@ write_verilog $::env(BUILD_DIR)/$stage_name.v
 # corner so that both see it.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(BUILD_DIR)/$stage_name.spef
-foreach corner {slow fast} { read_spef -corner $corner $::env(BUILD_DIR)/$stage_name.spef }
+read_timing $::env(SDC_FLOW) $::env(BUILD_DIR)/$stage_name.spef {slow fast}
 
 report_stage $stage_name
 report_corners $stage_name

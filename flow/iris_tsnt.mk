@@ -97,6 +97,18 @@ CTS_CLUSTER_SIZE      = 30
 CTS_CLUSTER_DIAMETER  = 30
 CTS_MAX_SLEW          = 60
 CTS_BALANCE_TOLERANCE = 10
+# Clock gates of the divided clocks are copied for every 16 of their
+# registers within a half perimeter of 30 um. An ICGx4 drives such a group
+# at about 35 ps of slew at TT, against 60 allowed, where an ICGx2 would
+# come near the limit.
+CTS_GATE_CLUSTER      = 16
+CTS_GATE_SPAN         = 30
+CTS_GATE_CELL         = ICGx4_ASAP7_75t_L
+CTS_BAND_TOLERANCE    = 10
+CTS_LEAF_TOLERANCE    = 15
+# The tree builder leaves alone a net that one of its own buffer cells
+# drives (CTS-0105), so the trunks and taps are of another cell.
+CTS_TRUNK_BUFFER      = BUFx16f_ASAP7_75t_L
 PARTITION_INSERTION   = $(PARTITION_DIR)/final.insertion
 SCRIPT_cts            = top_cts
 VIEW_CORNERS_cts      = tree hold setup
@@ -105,8 +117,9 @@ SETUP_MARGIN          = 15
 # so it keeps 15 ps for what routing and extraction take.
 HOLD_MARGIN           = 15
 STAGE_VARIABLES_cts   = CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_BUFFER CTS_CLUSTER_SIZE \
-  CTS_CLUSTER_DIAMETER CTS_MAX_SLEW CTS_BALANCE_TOLERANCE PARTITION_INSERTION SETUP_MARGIN HOLD_MARGIN
-EXTRA_INPUTS_cts      = flow/timing.tcl $(PARTITION_INSERTION)
+  CTS_CLUSTER_DIAMETER CTS_MAX_SLEW CTS_BALANCE_TOLERANCE CTS_GATE_CLUSTER CTS_GATE_SPAN CTS_GATE_CELL \
+  CTS_BAND_TOLERANCE CTS_LEAF_TOLERANCE CTS_TRUNK_BUFFER PARTITION_INSERTION SETUP_MARGIN HOLD_MARGIN
+EXTRA_INPUTS_cts      = flow/timing.tcl flow/top_clock.tcl $(PARTITION_INSERTION)
 
 # Routing
 # Signals and the clock run on M2 to M7, over the partitions on M6 and M7.
@@ -161,10 +174,10 @@ TRIM_CLOCK_SLEW       = 55
 TRIM_SLEW_MARGIN      = 10
 TRIM_SETUP_MARGIN     = 5
 TRIM_HOLD_MARGIN      = 10
-STAGE_VARIABLES_trim  = TRIM_PASSES TRIM_CLOCK_SLEW TRIM_SLEW_MARGIN TRIM_SETUP_MARGIN TRIM_HOLD_MARGIN TRIM_SHIFT_SDC RCX_RULES \
+STAGE_VARIABLES_trim  = TRIM_PASSES TRIM_CLOCK_SLEW TRIM_SLEW_MARGIN TRIM_SETUP_MARGIN TRIM_HOLD_MARGIN TRIM_SHIFT_SDC SHIFT_FAST_LIBS RCX_RULES \
   MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT
 TRIM_SHIFT_SDC        = constraints/iris_tsnt_shift.sdc
-EXTRA_INPUTS_trim     = flow/timing.tcl $(TRIM_SHIFT_SDC)
+EXTRA_INPUTS_trim     = flow/timing.tcl $(TRIM_SHIFT_SDC) scripts/gate_lib.awk
 
 # Fill, extraction and stream
 # The partition's GDS is merged as the layout of its four instances.

@@ -2,10 +2,11 @@
 source flow/common.tcl
 source flow/timing.tcl
 
-set ::clock_tree_built 1
-load_stage cts
+load_libraries
+read_db $::env(BUILD_DIR)/cts.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_timing $::env(SDC_FLOW) placement
 apply_dont_use
-set_propagated_clock [all_clocks]
 
 # Routing layers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

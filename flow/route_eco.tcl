@@ -17,10 +17,7 @@ set libraries [dict get [list slow [concat $::env(SLOW_LIBS) $::env(BLOCK_SLOW_L
 foreach lib [concat $libraries $::env(MACRO_LIBS)] { read_liberty -corner $corner $lib }
 read_db $::env(BUILD_DIR)/$source_stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FLOW)
 apply_dont_use
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 proc report_pass {name} {
@@ -38,7 +35,7 @@ proc report_pass {name} {
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(BUILD_DIR)/eco_$pass.spef
 write_spef $spef
-read_spef $spef
+read_timing $::env(SDC_FLOW) $spef
 report_pass eco_${pass}_before
 report_check_types -max_slew -max_capacitance -violators
 

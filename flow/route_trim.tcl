@@ -34,18 +34,15 @@ suppress_message STA 1111
 define_corners $corner
 set libraries [dict get [list slow [concat $::env(SLOW_LIBS) $::env(BLOCK_SLOW_LIBS)] \
   fast [concat $::env(FAST_LIBS) $::env(BLOCK_FAST_LIBS)]] $corner]
+# The kit's clock gates pass no clock with scan_en held at 1, which left
+# every gated register untimed in the shift mode and moved its port delays
+# (run T10: scan_in[29] hold +10.4 ps here, -2.5 ps in sign-off), so that
+# pass reads views whose gates pass it.
+if {$pass eq "shift"} { set libraries [concat $::env(SHIFT_FAST_LIBS) $::env(BLOCK_FAST_LIBS)] }
 foreach lib [concat $libraries $::env(MACRO_LIBS)] { read_liberty -corner $corner $lib }
 read_db $::env(BUILD_DIR)/$source_stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-# The shift pass times the shift mode as sign-off does: there every
-# register is on scan_clk and the ports' delays are placed at the mean
-# arrival of all of them, which the flow's constraints do not reproduce
-# (run T9: +8.8 ps at FF in the flow's timing, -2.5 ps in sign-off's shift
-# mode on scan_in[29]).
-read_constraints [expr {$pass eq "shift" ? $::env(TRIM_SHIFT_SDC) : $::env(SDC_FLOW)}]
 apply_dont_use
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 if {$pass eq "extract"} {
@@ -54,6 +51,11 @@ if {$pass eq "extract"} {
   write_spef $spef
   exit
 }
+
+# The shift pass times the shift mode in its own constraints, where every
+# register is on scan_clk and the ports' delays count from the mean arrival
+# of all of them.
+read_timing [expr {$pass eq "shift" ? $::env(TRIM_SHIFT_SDC) : $::env(SDC_FLOW)}] $spef
 
 proc report_pass {name} {
   set values {}
@@ -83,7 +85,6 @@ proc signal_slew_violations {} {
   return [llength [regexp -all -inline {\(VIOLATED\)} $report]]
 }
 
-read_spef $spef
 report_pass trim_${pass}_before
 
 set placed_before {}

@@ -69,3 +69,29 @@ proc repair_hold {margin} {
   unset_dont_use $other_buffers
   apply_dont_use
 }
+
+# Constraints on the built tree
+# The SDC places its port delays at the register nearest the mean clock
+# arrival, measured while it is read, so the parasitics must be in place
+# first: read without them, the shift mode's reference register sat 12 ps
+# from the mean on the wires (run T10: scan_in[29] hold +9.4 ps in the flow,
+# -2.5 ps in sign-off). They are read again afterwards, because a set_load
+# after the parasitics is timed wrongly until then. Sign-off reads its
+# layout in this order.
+proc load_parasitics {source corners} {
+  if {$source in {placement global_routing}} {
+    estimate_parasitics -$source
+  } elseif {[llength $corners] > 1} {
+    foreach corner $corners { read_spef -corner $corner $source }
+  } else {
+    read_spef $source
+  }
+}
+
+proc read_timing {sdc parasitics {corners {}}} {
+  load_parasitics $parasitics $corners
+  set ::clock_tree_built 1
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
+  load_parasitics $parasitics $corners
+}

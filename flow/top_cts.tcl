@@ -2,6 +2,7 @@
 # the partitions, and the four branches balanced at SS before timing repair
 source flow/common.tcl
 source flow/timing.tcl
+source flow/top_clock.tcl
 
 # Each pass loads one corner. With both loaded, OpenSTA gives a divided
 # clock the slow corner's latency up to its divider gate at the fast corner
@@ -18,11 +19,14 @@ set libraries [dict get [list slow [concat $::env(SLOW_LIBS) $::env(BLOCK_SLOW_L
 foreach lib [concat $libraries $::env(MACRO_LIBS)] { read_liberty -corner $corner $lib }
 read_db $::env(BUILD_DIR)/[expr {$pass eq "tree" ? "place" : "cts"}].odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {$pass ne "tree"} { set ::clock_tree_built 1 }
-read_constraints $::env(SDC_FLOW)
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+if {$pass eq "tree"} {
+  read_constraints $::env(SDC_FLOW)
+} else {
+  read_timing $::env(SDC_FLOW) placement
+}
 apply_dont_use
 set block [ord::get_db_block]
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
 proc report_single {name corner} {
   set scene [sta::find_scene $corner]
@@ -65,8 +69,6 @@ proc direct_partition_nets {} {
 
 # Hold at FF, then setup at SS
 if {$pass ne "tree"} {
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
   report_single cts_${pass}_before $corner
   # Nets from a pin straight into a partition take no hold buffers, which
   # went to the logic strip, and their wires over the partitions overflowed
@@ -166,11 +168,31 @@ foreach inst $srams {
 # are taken off for the build and come back with the SDC.
 delete_generated_clock [get_clocks {scan_half scan_qtr}]
 delete_clock [get_clocks scan_clk]
+
+# Divided clocks
+# The logic strip is 20 um wide and as tall as the die. The tree builder
+# spread the clk_half leaves along it unevenly (run T10: 126 ps of skew, the
+# latest leaf 96 ps behind its wire), and built a subtree of about 100 ps
+# below each clock gate, so that a gate's clock pin stood that far ahead of
+# its registers and of the clk_core flops that launch its enable (108.6 ps
+# of crossing skew). Each divided clock now has a trunk with a tap for every
+# port band, the tree builder works within each band, and the gates are
+# copied beside their registers.
+set bands [port_bands $partitions]
+set tap_nets {}
+foreach {domain gate} $gates {
+  set net [[find_iterm $gate GCLK] getNet]
+  set copies [clone_clock_gates $net $bands $::env(CTS_GATE_CLUSTER) $::env(CTS_GATE_SPAN) $::env(CTS_GATE_CELL)]
+  puts "clock gate copies on clk_$domain: $copies"
+  lappend tap_nets {*}[build_trunk $domain $net $bands $::env(CTS_TRUNK_BUFFER)]
+}
+detailed_placement
+
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -apply_ndr none -repair_clock_nets
+  -apply_ndr none -repair_clock_nets -clk_nets [concat [list [$root_net getName]] $tap_nets]
 detailed_placement
 
 # Slow clock nets
@@ -259,6 +281,8 @@ foreach {domain name} $gates {
 # between its two partition pins, and they drive one buffer beside each pin,
 # so every pin sees the same wire, load and edge.
 foreach iterm $partition_pins { $iterm connect $root_net }
+# The nets changed since the last estimate would stop insert_buffer (EST-0104).
+estimate_parasitics -placement
 set pin_names {}
 set pin_y {}
 foreach iterm $partition_pins {
@@ -267,13 +291,6 @@ foreach iterm $partition_pins {
   lappend pin_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 set feed_x [expr {$column_east + $::env(MACRO_HALO) + 0.5}]
-proc net_of {pin} { return [[[ord::get_db_block] findITerm $pin] getNet] }
-proc driver_of {pin} {
-  foreach iterm [[net_of $pin] getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} { return [[$iterm getInst] getName] }
-  }
-  flow_error "no driver for $pin"
-}
 insert_buffer -net [$root_net getName] -load_pins $pin_names -buffer_cell $::env(CTS_ROOT_BUFFER) \
   -location [list $feed_x $middle] -buffer_name clkfeed_root -net_name clk_feed
 set feed_root [driver_of [lindex $pin_names 0]]
@@ -346,12 +363,18 @@ foreach iterm [$root_net getITerms] {
 if {![llength [dict get $heads core]]} { flow_error "the clk_core tree has no root on [$root_net getName]" }
 puts "clk_core tree roots: [dict get $heads core]"
 
+# Band balancing
+# The bands of a divided clock hold different loads, so the early taps get
+# delay buffers until each band's mean is close to the latest.
+foreach {domain clock} {half clk_half qtr clk_qtr} {
+  balance_bands $clock $domain $bands $::env(CTS_BAND_TOLERANCE) $::env(CTS_DELAY_BUFFER)
+  pad_early_leaves $clock $::env(CTS_LEAF_TOLERANCE) $::env(CTS_DELAY_BUFFER)
+}
+
 # Balancing
 # Every branch is brought to the latest one at SS with delay buffers next
 # to the root mux. The partition branch counts the partition's own tree,
 # measured on its routed layout, from its pin to its registers.
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FLOW)
 set_propagated_clock [all_clocks]
 set partition_tree ""
 set insertion [open $::env(PARTITION_INSERTION)]
@@ -469,9 +492,7 @@ puts "delay buffers per branch: $added"
 if {!$balanced} { flow_error "clock branches not balanced within $tolerance ps after eight rounds" }
 
 # Port delays follow the built tree
-read_constraints $::env(SDC_FLOW)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+read_timing $::env(SDC_FLOW) placement
 report_single cts_tree $corner
 report_insertion_single $corner
 report_leaves

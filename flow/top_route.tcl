@@ -11,10 +11,8 @@ define_corners slow
 foreach lib [concat $::env(SLOW_LIBS) $::env(BLOCK_SLOW_LIBS) $::env(MACRO_LIBS)] { read_liberty -corner slow $lib }
 read_db $::env(BUILD_DIR)/cts.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FLOW)
+read_timing $::env(SDC_FLOW) placement
 apply_dont_use
-set_propagated_clock [all_clocks]
 
 proc report_slow {name} {
   set values {}

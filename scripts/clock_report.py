@@ -34,12 +34,25 @@ def parse_arguments():
     parser.add_argument("--insertion", nargs="+", required=True, metavar="CLOCK=PS",
                         help="longest insertion delay of each clock")
     parser.add_argument("--skew", type=float, required=True, help="spread of the leaves within each clock, ps")
-    parser.add_argument("--crossing", nargs="*", default=[], metavar="CLOCK:CLOCK")
+    parser.add_argument("--crossing", nargs="*", default=[], metavar="CLOCK:CLOCK",
+                        help="pairs of clocks whose crossing skew is held to --crossing-skew")
+    parser.add_argument("--report-crossing", nargs="*", default=[], metavar="CLOCK:CLOCK",
+                        help="pairs of clocks whose crossing skew is reported without a limit")
     parser.add_argument("--crossing-skew", type=float, required=True,
                         help="difference between launch and capture arrival on a crossing path, ps")
     parser.add_argument("--target", type=float, required=True, help="planned arrival at the crossing flops, ps")
     parser.add_argument("--window", type=float, required=True, help="planned tolerance around the target, ps")
     return parser.parse_args()
+
+
+def read_pairs(items, option):
+    pairs = []
+    for item in items:
+        first, _, second = item.partition(":")
+        if not first or not second or first == second:
+            raise DataError(f"{option} {item}: expected two different clocks, CLOCK:CLOCK")
+        pairs.append((first, second))
+    return pairs
 
 
 def read_data(path):
@@ -48,6 +61,7 @@ def read_data(path):
     corner = None
     leaves = {}
     crossings = []
+    searched = {}
     end = None
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split()
@@ -56,8 +70,11 @@ def read_data(path):
                 corner = fields[1]
             elif fields[:1] == ["leaf"] and len(fields) == 4:
                 leaves.setdefault(fields[1], {})[fields[2]] = float(fields[3])
-            elif fields[:1] == ["crossing"] and len(fields) == 7:
-                crossings.append((fields[1], fields[2], fields[3], fields[4], float(fields[5]), float(fields[6])))
+            elif fields[:1] == ["crossing"] and len(fields) == 8 and fields[7] in ("register", "gate"):
+                crossings.append((fields[1], fields[2], fields[3], fields[4], float(fields[5]), float(fields[6]),
+                                  fields[7]))
+            elif fields[:1] == ["searched"] and len(fields) == 4:
+                searched[(fields[1], fields[2])] = int(fields[3])
             elif fields[:1] == ["end"] and len(fields) == 2:
                 end = int(fields[1])
             else:
@@ -67,29 +84,42 @@ def read_data(path):
     count = sum(len(pins) for pins in leaves.values())
     if corner is None or end is None or end != count:
         raise DataError(f"{path} is incomplete: {count} leaves, end line {end}")
-    return corner, leaves, crossings
+    for direction in {item[:2] for item in crossings} | set(searched):
+        found = sum(1 for item in crossings if item[:2] == direction)
+        if searched.get(direction) != found:
+            raise DataError(f"{path} is incomplete: {found} flop pairs from {direction[0]} to {direction[1]}, "
+                            f"searched line {searched.get(direction)}")
+    return corner, leaves, crossings, searched
 
 
 def main():
     args = parse_arguments()
     try:
         insertion = limit_pairs(args.insertion, "--insertion")
-        pairs = []
-        for item in args.crossing:
-            first, _, second = item.partition(":")
-            if not first or not second:
-                raise DataError(f"--crossing {item}: expected CLOCK:CLOCK")
-            pairs.append((first, second))
+        judged = read_pairs(args.crossing, "--crossing")
+        reported = read_pairs(args.report_crossing, "--report-crossing")
+        pairs = judged + reported
+        for index, (first, second) in enumerate(pairs):
+            if {first, second} in [set(pair) for pair in pairs[:index]]:
+                raise DataError(f"the pair {first}:{second} is given twice")
         corners = {}
         for path in args.data:
-            corner, leaves, crossings = read_data(path)
+            corner, leaves, crossings, searched = read_data(path)
             if corner in corners:
                 raise DataError(f"corner {corner} is given twice")
+            # A pair that the sessions never searched has no figure, which
+            # is not the same as a pair without paths.
+            for first, second in pairs:
+                for launch, capture in ((first, second), (second, first)):
+                    if (launch, capture) not in searched:
+                        raise DataError(f"{path} holds no search from {launch} to {capture}; "
+                                        f"the flat timing needs --crossing {first}:{second}")
             corners[corner] = (leaves, crossings)
     except DataError as error:
         fail(str(error))
 
     misses = []
+    skews = {}
     for corner, (leaves, crossings) in corners.items():
 
         # Insertion and spread in each domain
@@ -114,30 +144,44 @@ def main():
         for first, second in pairs:
             paths = [item for item in crossings if {item[0], item[1]} == {first, second}]
             if not paths:
-                misses.append(f"no path between {first} and {second} at {corner}")
+                misses.append(f"no path between {first} and {second} at {corner}, so no crossing skew")
                 continue
             for launch, capture in ((first, second), (second, first)):
                 count = sum(1 for item in paths if item[:2] == (launch, capture))
-                print(f"crossing {launch} to {capture} {corner}: {count} flop pairs")
+                gates = sum(1 for item in paths if item[:2] == (launch, capture) and item[6] == "gate")
+                print(f"crossing {launch} to {capture} {corner}: {count} flop pairs, {gates} of them "
+                      f"ending at a clock gate's enable")
             worst = max(paths, key=lambda item: abs(item[4] - item[5]))
             skew = abs(worst[4] - worst[5])
             flops = {}
-            for launch, capture, start, end, start_time, end_time in paths:
+            for launch, capture, start, end, start_time, end_time, _ in paths:
                 flops[(launch, start)] = start_time
                 flops[(capture, end)] = end_time
             spread = max(flops.values()) - min(flops.values())
             outside = sum(1 for time in flops.values() if abs(time - args.target) > args.window)
             offset = max(abs(time - args.target) for time in flops.values())
+            gate = ", clock gate" if worst[6] == "gate" else ""
             print(f"crossing {first} and {second} {corner}: worst {worst[2]} ({worst[0]}, {worst[4]:.1f} ps) "
-                  f"to {worst[3]} ({worst[1]}, {worst[5]:.1f} ps)")
+                  f"to {worst[3]} ({worst[1]}{gate}, {worst[5]:.1f} ps)")
             print(f"FIGURE crossing_skew_{first}_{second}_{corner}_ps {skew:.1f}")
             print(f"FIGURE crossing_spread_{first}_{second}_{corner}_ps {spread:.1f}")
             print(f"FIGURE crossing_offset_{first}_{second}_{corner}_ps {offset:.1f}")
             print(f"crossing {first} and {second} {corner}: {outside} of {len(flops)} crossing flops "
                   f"outside {args.target:.0f} +/- {args.window:.0f} ps (planned, not judged)")
-            if skew > args.crossing_skew:
+            skews[(first, second, corner)] = skew
+            if (first, second) in judged and skew > args.crossing_skew:
                 misses.append(f"crossing skew {skew:.1f} ps between {first} and {second} at {corner}, "
                               f"limit {args.crossing_skew:.0f} ps")
+
+    # Crossing skew of every pair
+    if pairs:
+        width = max(len(f"{first} and {second}") for first, second in pairs)
+        print(f"{'crossing skew, ps':<{width}}" + "".join(f"{corner:>9}" for corner in corners) + "   limit")
+        for first, second in pairs:
+            values = "".join(f"{skews[(first, second, corner)]:9.1f}" if (first, second, corner) in skews
+                             else f"{'none':>9}" for corner in corners)
+            limit = f"{args.crossing_skew:.0f}" if (first, second) in judged else "reported, not judged"
+            print(f"{first + ' and ' + second:<{width}}{values}   {limit}")
 
     for problem in misses:
         print(f"miss: {problem}")

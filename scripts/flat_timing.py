@@ -44,8 +44,8 @@ def parse_arguments():
     parser.add_argument("--clock-mode", default="func", help="mode whose sessions write the clock arrivals")
     parser.add_argument("--complete-mode", action="append", default=[], metavar="MODE",
                         help="mode in which every endpoint must be constrained (default: the clock mode)")
-    parser.add_argument("--crossing", action="append", default=[], metavar="LAUNCH:CAPTURE")
-    parser.add_argument("--paths-per-endpoint", type=int, default=64)
+    parser.add_argument("--crossing", action="append", default=[], metavar="CLOCK:CLOCK",
+                        help="pair of clocks whose crossing flops go into the arrival data, searched both ways")
     parser.add_argument("--physical", nargs="*", default=PHYSICAL_CELLS,
                         help="masters without a timing view that may stay black boxes")
     parser.add_argument("--out", required=True, type=Path)
@@ -71,10 +71,12 @@ def check_inputs(args, modes):
 def crossing_pairs(args):
     pairs = []
     for item in args.crossing:
-        launch, _, capture = item.partition(":")
-        if not launch or not capture:
-            raise SessionError(f"--crossing {item}: expected LAUNCH:CAPTURE")
-        pairs += [launch, capture, capture, launch]
+        first, _, second = item.partition(":")
+        if not first or not second or first == second:
+            raise SessionError(f"--crossing {item}: expected two different clocks, CLOCK:CLOCK")
+        if (first, second) in zip(pairs[::2], pairs[1::2]):
+            raise SessionError(f"--crossing {item}: the pair is given twice")
+        pairs += [first, second, second, first]
     return pairs
 
 
@@ -96,7 +98,6 @@ def session_environment(args, mode, sdc, corner):
         "FLAT_REPORT": str(args.out / name),
         "FLAT_CLOCK_DATA": str(args.out / f"{name}.clocks") if mode == args.clock_mode else "",
         "FLAT_CROSSINGS": " ".join(crossing_pairs(args)),
-        "FLAT_PATHS_PER_ENDPOINT": str(args.paths_per_endpoint),
     })
     return environment
 
@@ -219,11 +220,14 @@ def main():
         # are held to zero.
         if result["unconstrained"] and name.rsplit("_", 1)[0] in (args.complete_mode or [args.clock_mode]):
             misses.append(f"{name}: {result['unconstrained']} unconstrained endpoints, see {result['log']}")
-        for (launch, capture), (count, capped) in result["crossings"].items():
-            print(f"crossing {launch} to {capture} in {name}: {count} flop pairs")
-            if capped:
-                misses.append(f"{name}: {capped} endpoints from {launch} to {capture} have "
-                              f"{args.paths_per_endpoint} paths or more, so some crossing pairs may be missing")
+        # Every requested search reports, even one that finds no pair
+        if name.rsplit("_", 1)[0] == args.clock_mode:
+            searched = crossing_pairs(args)
+            for launch, capture in zip(searched[::2], searched[1::2]):
+                if (launch, capture) not in result["crossings"]:
+                    misses.append(f"{name}: no crossing search from {launch} to {capture}, see {result['log']}")
+        for (launch, capture), (count, endpoints) in result["crossings"].items():
+            print(f"crossing {launch} to {capture} in {name}: {count} flop pairs at {endpoints} endpoints")
     for problem in misses:
         print(f"miss: {problem}")
     print("FLAT TIMING PASS" if not misses else "FLAT TIMING FAIL")

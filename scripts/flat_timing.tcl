@@ -111,6 +111,9 @@ puts -nonewline $messages
 set bad [lsearch -all -inline -regexp [split $messages "\n"] {^\[?(Warning|WARNING|Error|ERROR)}]
 if {[llength $bad]} { session_error "[llength $bad] warnings while reading $::env(FLAT_SDC)" }
 set_propagated_clock [all_clocks]
+# A set_load after the parasitics is timed wrongly until they are read again.
+read_spef $::env(FLAT_SPEF)
+foreach instance $::env(FLAT_INSTANCES) { read_spef -path $instance $::env(FLAT_BLOCK_SPEF) }
 set names {}
 foreach clock [all_clocks] { lappend names [get_full_name $clock] }
 puts "FLAT clocks [lsort $names]"
@@ -139,7 +142,9 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > 
 
 # Clock arrivals
 # Every register clock pin with its arrival, midway between early and late,
-# then every pair of flops that a path between two clocks joins.
+# then every pair of flops that a path between two clocks joins. A capture
+# pin that drives a clock is a clock gate whose enable crosses, and it is
+# written as such rather than left out.
 if {$::env(FLAT_CLOCK_DATA) ne ""} {
   set out [open $::env(FLAT_CLOCK_DATA) w]
   puts $out "corner $::env(FLAT_CORNER)"
@@ -152,45 +157,50 @@ if {$::env(FLAT_CLOCK_DATA) ne ""} {
     }
   }
   foreach {launch capture} $::env(FLAT_CROSSINGS) {
-    set pairs {}
-    set capped 0
+    set captures {}
     foreach side {max min} {
-      set per_endpoint {}
       set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $side \
-        -group_path_count 1000000 -endpoint_path_count $::env(FLAT_PATHS_PER_ENDPOINT) -unique_paths_to_endpoint]
-      # The launch clock pin is the one before the startpoint on the
-      # expanded path, which lists its pins from the endpoint back.
+        -group_path_count 1000000 -endpoint_path_count 1]
       foreach path_end $ends {
         if {[$path_end is_output_delay]} continue
-        set startpoint [get_property $path_end startpoint]
-        if {[$startpoint is_top_level_port]} continue
-        set pins [[$path_end path] pins]
-        set from [lindex $pins [expr {[lsearch -exact $pins $startpoint] + 1}]]
-        if {$from eq "" || [$from instance] ne [$startpoint instance]} {
-          session_error "no launch clock pin before [get_full_name $startpoint]"
-        }
-        dict set pairs [list $from [[$path_end target_clk_path] pin]] 1
-        dict incr per_endpoint [get_full_name [$path_end pin]]
+        dict set captures [$path_end pin] [[$path_end target_clk_path] pin]
       }
-      dict for {endpoint count} $per_endpoint {
-        if {$count >= $::env(FLAT_PATHS_PER_ENDPOINT)} { incr capped }
+    }
+
+    # Launch flops from each endpoint's fan-in
+    # Enumerating paths misses launch flops behind wide cones (run T10 found
+    # 1794 of the 6524 clk_half to clk_qtr pairs at 64 paths an endpoint), so
+    # the fan-in is traced instead, through the arcs that case analysis
+    # leaves enabled.
+    set pairs {}
+    dict for {endpoint capture_pin} $captures {
+      foreach launch_pin [get_fanin -to $endpoint -startpoints_only -flat -trace_arcs enabled] {
+        if {[$launch_pin is_top_level_port]} continue
+        set clocks {}
+        foreach clock [get_property $launch_pin clocks] { lappend clocks [get_full_name $clock] }
+        if {$launch in $clocks} { dict set pairs [list $launch_pin $capture_pin] 1 }
       }
     }
     foreach pair [dict keys $pairs] {
       set times {}
+      set kind register
       foreach pin $pair clock [list $launch $capture] {
         set vertex [lindex [$pin vertices] 0]
         set edge [::clock_arrival::active_edge $vertex]
-        if {$edge eq ""} { set edge rise }
+        if {$edge eq ""} {
+          set edge rise
+          if {$clock eq $capture} { set kind gate }
+        }
         set arrival [::clock_arrival::at_vertex $vertex $edge]
         if {![dict exists $arrival $clock]} {
           session_error "no $clock arrival at [get_full_name $pin]"
         }
         lappend times [picoseconds [lindex [dict get $arrival $clock] 1]]
       }
-      puts $out "crossing $launch $capture [get_full_name [lindex $pair 0]] [get_full_name [lindex $pair 1]] [join $times]"
+      puts $out "crossing $launch $capture [get_full_name [lindex $pair 0]] [get_full_name [lindex $pair 1]] [join $times] $kind"
     }
-    puts "FLAT crossing $launch $capture [dict size $pairs] $capped"
+    puts $out "searched $launch $capture [dict size $pairs]"
+    puts "FLAT crossing $launch $capture [dict size $pairs] [dict size $captures]"
   }
   puts $out "end $leaf_count"
   close $out
