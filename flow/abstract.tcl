@@ -20,12 +20,15 @@ set ::timing_view 1
 # The routed partition is timed on its extracted parasitics and its built
 # tree, and its views go to views/. The placed one keeps ideal clocks and
 # estimated wires.
+# A level whose ports meet clocks generated inside it names constraints of
+# its own for its views (VIEW_SDC).
 set routed [expr {$::env(PREVIOUS) eq "final"}]
 if {$routed} {
+  set sdc [expr {[info exists ::env(VIEW_SDC)] && $::env(VIEW_SDC) ne "" ? $::env(VIEW_SDC) : $::env(SDC_FLOW)}]
   # Parasitics before and after the SDC, as in flow/timing.tcl's read_timing
   read_spef $::env(BUILD_DIR)/final.spef
   set ::clock_tree_built 1
-  read_constraints $::env(SDC_FLOW)
+  read_constraints $sdc
   set_propagated_clock [all_clocks]
   read_spef $::env(BUILD_DIR)/final.spef
   set out $::env(BUILD_DIR)/views

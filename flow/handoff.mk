@@ -127,6 +127,7 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES)
 # Every netlist port is a pin of each timing view.
 handoff-pins: $(HANDOFF_DIR)/$(LEVEL).v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(LEVEL)_$(corner).lib)
 	$(PYTHON) scripts/check_liberty.py pins --netlist $(HANDOFF_DIR)/$(LEVEL).v --top $(LEVEL) \
+	  $(if $(shell grep -l constant_output signoff/$(LEVEL).toml 2>/dev/null),--constants signoff/$(LEVEL).toml) \
 	  --liberty $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(LEVEL)_$(corner).lib) \
 	  | tee $(HANDOFF_DIR)/pins.log
 
@@ -136,7 +137,7 @@ handoff-pins: $(HANDOFF_DIR)/$(LEVEL).v $(foreach corner,$(HANDOFF_CORNERS),$(HA
 check-liberty: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(LEVEL)_$(corner).lib)
 	$(PYTHON) scripts/check_liberty.py arcs --top $(LEVEL) \
 	  --liberty $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_DIR)/$(LEVEL)_$(corner).lib) \
-	  --db $(HANDOFF_FLOW)/final.odb --spef $(HANDOFF_FLOW)/final.spef --sdc $(SDC_FLOW) \
+	  --db $(HANDOFF_FLOW)/final.odb --spef $(HANDOFF_FLOW)/final.spef --sdc $(or $(VIEW_SDC),$(SDC_FLOW)) \
 	  --slow-libs $(SLOW_LIBS) $(MACRO_LIBS) $(BLOCK_SLOW_LIBS) \
 	  --typical-libs $(TYPICAL_LIBS) $(MACRO_LIBS) $(subst _slow.lib,_typical.lib,$(BLOCK_SLOW_LIBS)) \
 	  --fast-libs $(FAST_LIBS) $(MACRO_LIBS) $(BLOCK_FAST_LIBS) \

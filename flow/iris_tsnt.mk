@@ -195,5 +195,10 @@ STAGE_VARIABLES_final = KLAYOUT_TECH GDS_LIBRARIES BLOCK_GDS
 EXTRA_INPUTS_final    = flow/timing.tcl flow/stream_gds.py $(BLOCK_GDS)
 
 # Hand-off views
+# The views are written in constraints of their own, in which clk_core and
+# scan_clk pass the divider gates: with the divided clocks generated on the
+# gates, the AXI4-Lite, capture-controller and scan ports had no arcs.
 VIEW_CORNERS_abstract    = slow typical fast
-STAGE_VARIABLES_abstract = TYPICAL_LIBS
+VIEW_SDC                 = constraints/iris_tsnt_view.sdc
+STAGE_VARIABLES_abstract = TYPICAL_LIBS VIEW_SDC
+EXTRA_INPUTS_abstract    = $(VIEW_SDC)

@@ -6,6 +6,7 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 
 CORNERS = ("slow", "typical", "fast")
 CORNER_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF"}
@@ -221,9 +222,29 @@ def netlist_ports(path, top):
     return ports
 
 
+def constant_outputs(path):
+    try:
+        with open(path, "rb") as handle:
+            configuration = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise CheckError(f"{path}: {error}")
+    names = set()
+    for entry in configuration.get("allow", []):
+        if entry.get("what") == "constant_output":
+            names.update(entry.get("names", []))
+    if not names:
+        raise CheckError(f"{path}: no constant_output allowance")
+    return names
+
+
 def check_pins(arguments):
     ports = netlist_ports(arguments.netlist, arguments.top)
     supplies = set(arguments.supply)
+    # Outputs held constant have no arcs by nature.
+    constants = constant_outputs(arguments.constants) if arguments.constants else set()
+    unknown = constants - {name for _, name in ports}
+    if unknown:
+        raise CheckError(f"constant outputs not in the netlist: {' '.join(sorted(unknown))}")
     failed = False
     print(f"{arguments.top}: {len(ports)} port bits in {arguments.netlist}")
     for path in arguments.liberty:
@@ -235,7 +256,7 @@ def check_pins(arguments):
         extra = [name for name in view.pins if name not in known]
         bare = sorted({re.sub(r"\[\d+\]$", "", name) for direction, name in ports
                        if name in view.pins and view.pins[name].attributes.get("clock") != "true"
-                       and not view.has_arcs(name)})
+                       and name not in constants and not view.has_arcs(name)})
         # A signal pin without arcs is unconstrained at the chip, so it fails
         # as a missing pin does.
         state = "PASS" if not (missing or wrong or extra or bare) else "FAIL"
@@ -489,6 +510,8 @@ def main():
     pins.add_argument("--top", required=True)
     pins.add_argument("--liberty", nargs="+", required=True)
     pins.add_argument("--supply", nargs="*", default=["VDD", "VSS"])
+    pins.add_argument("--constants", metavar="TOML",
+                      help="a sign-off configuration whose constant_output allowances name outputs without arcs")
 
     arcs = commands.add_parser("arcs", help="boundary arcs of each view against the routed level")
     arcs.add_argument("--top", required=True)

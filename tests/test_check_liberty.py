@@ -224,3 +224,27 @@ def test_missing_port_fails(tmp_path):
     result = run("pins", "--netlist", str(netlist), "--top", "blk", "--liberty", str(view))
     assert result.returncode == 1
     assert "missing: scan_in" in result.stdout
+
+
+def write_constants(path, names):
+    path.write_text('[[allow]]\nwhat = "constant_output"\nnames = [' + ", ".join(f'"{name}"' for name in names)
+                    + ']\nreason = "held"\n')
+
+
+def test_constant_bits_need_no_arcs(tmp_path):
+    view = tmp_path / "blk_slow.lib"
+    view.write_text(VIEW.format(corner="slow", setup_rise="0"))
+    netlist = tmp_path / "blk.v"
+    netlist.write_text(NETLIST)
+    constants = tmp_path / "blk.toml"
+    write_constants(constants, ["data[0]", "data[1]"])
+    arguments = ["pins", "--netlist", str(netlist), "--top", "blk", "--liberty", str(view), "--constants", str(constants)]
+    assert run(*arguments).returncode == 0
+    write_constants(constants, ["data[0]"])
+    result = run(*arguments)
+    assert result.returncode == 1
+    assert "ports without timing arcs: data" in result.stdout
+    write_constants(constants, ["data[0]", "other"])
+    result = run(*arguments)
+    assert result.returncode != 0
+    assert "constant outputs not in the netlist: other" in result.stderr + result.stdout
