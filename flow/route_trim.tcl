@@ -102,9 +102,11 @@ if {$pass eq "slow"} {
   # (run T5: 17 registers 47 um to either side of their leaf buffer, 69 ps
   # of slew at SS). A buffer in series before them made them 30 ps late
   # (clk_half skew 128.6 ps). Here the far registers of a leaf get a copy
-  # of the leaf buffer of their own, driven from the leaf buffer's input, so
-  # they stay at the leaf's depth and share its load no longer. Signoff judges this slew at TT, where it
-  # read up to 95% of the SS figure, so the limit at SS is set below it.
+  # of its driver, a leaf buffer or a clock gate copy (run T11: 49 pins up
+  # to 59.9 ps, several behind gate copies), driven from the same inputs,
+  # so they stay at the leaf's depth and share its load no longer. Sign-off
+  # judges this slew at TT, where it read up to 95% of the SS figure, so the
+  # limit at SS is set below it.
   lassign [slow_clock_pins $::env(TRIM_CLOCK_SLEW)] pins worst
   puts [format "register clock pins over %s ps at SS: %d, worst %.1f ps" $::env(TRIM_CLOCK_SLEW) [llength $pins] $worst]
   # The far registers are grouped by their side of the leaf buffer.
@@ -122,20 +124,41 @@ if {$pass eq "slow"} {
     set side [expr {abs($dy) >= abs($dx) ? ($dy > 0 ? "north" : "south") : ($dx > 0 ? "east" : "west")}]
     dict lappend leaves [list [$net getName] $side] $iterm
   }
+  # Where every register of a leaf is slow, the largest group stays on the
+  # driver, which would otherwise drive nothing (run T11: two gate copies
+  # left with a net the router had no guide for, DRT-0222).
+  set kept {}
+  set groups {}
+  dict for {leaf iterms} $leaves {
+    lassign $leaf net_name side
+    dict lappend groups $net_name [list [llength $iterms] $leaf]
+  }
+  dict for {net_name sizes} $groups {
+    set loads 0
+    foreach iterm [[$block findNet $net_name] getITerms] { if {[$iterm getIoType] eq "INPUT"} { incr loads } }
+    set slow [tcl::mathop::+ {*}[lmap size $sizes { lindex $size 0 }]]
+    if {$slow == $loads} { lappend kept [lindex [lsort -integer -decreasing -index 0 $sizes] 0 1] }
+  }
   set copies 0
   dict for {leaf iterms} $leaves {
+    if {$leaf in $kept} continue
     lassign $leaf net_name side
     set net [$block findNet $net_name]
     set driver ""
     foreach term [$net getITerms] { if {[$term getIoType] eq "OUTPUT"} { set driver [$term getInst] } }
     if {$driver eq ""} { flow_error "no driver on the clock net $net_name" }
+    # The driver is a leaf buffer or a clock gate copy, and its copy takes
+    # every input of it.
     set master [$driver getMaster]
-    set input [lindex [lmap term [$driver getITerms] {
-      if {[$term getIoType] eq "INPUT" && [[$term getMTerm] getSigType] eq "SIGNAL"} { set term } else continue }] 0]
-    set output [lindex [lmap term [$driver getITerms] {
-      if {[$term getIoType] eq "OUTPUT"} { set term } else continue }] 0]
-    if {[llength [$driver getITerms]] > 4 || $input eq "" || [$input getNet] eq "NULL"} {
-      flow_error "clock driver [$driver getName] of $net_name is not a buffer"
+    set inputs [lmap term [$driver getITerms] {
+      if {[$term getIoType] eq "INPUT" && [[$term getMTerm] getSigType] ni {POWER GROUND}} { set term } else continue }]
+    set outputs [lmap term [$driver getITerms] { if {[$term getIoType] eq "OUTPUT"} { set term } else continue }]
+    if {[llength $outputs] != 1 || ![llength $inputs]} {
+      flow_error "clock driver [$driver getName] of $net_name has [llength $outputs] outputs and [llength $inputs] inputs"
+    }
+    set output [lindex $outputs 0]
+    foreach input $inputs {
+      if {[$input getNet] eq "NULL"} { flow_error "[$driver getName]/[[$input getMTerm] getName] is not connected" }
     }
     # The copy stands near the leaf buffer, so that its input wire is about
     # as short as the leaf buffer's: at the centre of its registers, 45 um
@@ -156,7 +179,7 @@ if {$pass eq "slow"} {
     set copy [odb::dbInst_create $block $master "clkcopy_$copies"]
     set copy_net [odb::dbNet_create $block "clknet_copy_$copies"]
     $copy_net setSigType CLOCK
-    [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    foreach input $inputs { [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet] }
     [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
     foreach iterm $iterms {
       $iterm disconnect

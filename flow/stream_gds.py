@@ -47,6 +47,9 @@ for cell in stream.each_cell():
     elif cell.cell_index() != stream_top.cell_index() and cell.parent_cells() == 0:
         print(f"GDS error: orphan cell {cell.name}")
         errors += 1
-stream.write(out_file)
+# Without time stamps a layout streamed twice gives the same bytes.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+stream.write(out_file, options)
 print(f"GDS {out_file}: {stream.cells()} cells, {errors} errors")
 sys.exit(1 if errors else 0)
