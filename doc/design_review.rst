@@ -32,7 +32,8 @@ First reading
        within 40 ps, so crossings see at most 80 ps, with 20 ps left for
        variation on the unshared branches.
      - ``make clock-report`` (``scripts/clock_report.py``) on the flat
-       layout at SS and FF, runs T3, T5, C1 and T10
+       layout at SS and FF, runs T3, T5, C1, T10 and T11 (the first to meet
+       it, after the divided-clock trunk and gate copies)
    * - R2
      - Two events of port 0 two ``clk_half`` cycles apart (a four-port burst
        with port 0 served last, then its next minimum mPacket 17 cycles
@@ -105,7 +106,7 @@ First reading
      - Size each partition for 58% of its final placed cells, about 2.2 times
        the first synthesis' cell area.
      - Floorplan check in CI, ``make utilization`` on the final layout,
-       runs P11, C1 and T10
+       runs P11, C1, T10, P12 and T11
    * - R9
      - The SRAMs draw 2.5 to 2.9 W/mm2 at their specified power. Scaling a
        drop of 2.7% at 1.6 W/mm2, on a grid fed once per bump at a 50 um
@@ -116,7 +117,8 @@ First reading
        straps under each pad. The limit is split as 0.4% in the partition and
        2.6% at the top.
      - Sign-off's ``ir`` check at both levels, with the bumps of
-       ``signoff/iris_tsnt_power.toml`` as sources at the top, runs P11, C1 and T10
+       ``signoff/iris_tsnt_power.toml`` as sources at the top, runs P11, C1,
+       T10, P12 and T11
    * - R10
      - The latency count included a top rx register, but the partitions sit on
        the west edge with no top cells between the pins and the partition, so
@@ -149,9 +151,15 @@ First reading
        and ``clk_qtr`` flops, while sign-off times them. A chain link between
        domains sees up to 100 ps of skew plus OCV.
      - minor
-     - The flow reads an SDC that leaves both pins free. Only sign-off's
-       ``shift`` mode holds them.
-     - Sign-off's shift-mode hold at SS and FF
+     - The flow reads an SDC that leaves both pins free. Where the flow
+       times the shift mode itself (the trim stage's shift pass, the flat
+       timing, ``make mode-timing``), it reads run-time copies of the
+       sequential views without the gate's condition
+       (``scripts/gate_lib.awk``), as sign-off does. Without them the trim
+       stage read a shift hold path of run T10 at +10.4 ps that sign-off
+       read at -2.5 ps.
+     - Sign-off's shift-mode hold at SS and FF; ``make mode-timing``
+       against sign-off, runs T10 and T11
    * - R14
      - The collector's wait was undercounted. When four events are captured on
        one ``clk_half`` edge just after an engine slot has started, the last

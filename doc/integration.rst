@@ -10,55 +10,192 @@ built from four copies of the partition ``tsn_port`` and the top
 and behaviours are given in the interface specification, and the floorplan and
 budgets in the plan.
 
-Deliverables
-------------
+Every figure below names the run that made it, and ``runs/index.rst`` lists
+the runs. Run T11 is the top's last routed layout, built on the partition of
+run P12; run T10 is the one before it, on the partition of run P11. The flat
+clock and crossing figures come from the project's own checks (``make
+checks``) on the final netlists and parasitics of the run named.
 
-The views are built by make from the final layouts. For the partition,
-``make abstract LEVEL=tsn_port`` writes them into ``build/flow/tsn_port/``
-(run P4 in ``runs/``). The partition abstract (LEF and Liberty of
-``tsn_port``) is what the top is built against. The top is placed but not yet
-routed, so none of its views exist yet.
+Views
+-----
+
+Both levels are handed off from their final stage by ``make handoff``,
+which collects the files below into ``build/handoff/tsn_port`` and
+``build/handoff/iris_tsnt``. It first recomputes every stage key of the level
+and stops if make would run a stage again, so the views always describe the
+layout on disk and the flow is never started by it. The partition's folder
+holds the views of one ``tsn_port``, which the top places four times.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - ``tsn_port``
-     - ``iris_tsnt``
-   * - GDS
-     - ``final.gds``
-     - not yet produced
-   * - LEF abstract
-     - ``views/tsn_port.lef``
-     - not yet produced
-   * - Liberty timing model, SS, TT and FF
-     - ``views/tsn_port_{slow,typical,fast}.lib``
-     - not yet produced
-   * - gate-level netlist
-     - ``final.v``
-     - not yet produced
-   * - SPEF
-     - ``final.spef`` (the flow's extraction)
-     - not yet produced
-   * - SDC, modes ``func`` and ``shift``
-     - ``constraints/tsn_port_func.sdc``, ``constraints/tsn_port_shift.sdc``
-     - ``constraints/iris_tsnt_func.sdc``, ``constraints/iris_tsnt_shift.sdc``
+   * - file
+     - contents
+     - made by
+   * - ``LEVEL.gds``
+     - layout, at the top with the partition's GDS merged into its instances
+     - final stage, KLayout stream
+   * - ``LEVEL.lef``
+     - abstract: outline, pins and blockages
+     - abstract stage, ``write_abstract_lef``
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model at SS, TT and FF
+     - abstract stage, ``write_timing_model``, one session a corner
+   * - ``LEVEL.v``
+     - final netlist
+     - final stage
+   * - ``LEVEL.spef``
+     - parasitics of the level's own nets, for every corner
+     - fill stage, OpenRCX with the kit's rules
+   * - ``constraints/``
+     - flow, functional and scan shift SDC
+     - written by hand
+   * - ``MANIFEST``
+     - sha256 and origin of every file
+     - ``make handoff``
 
-The SRAM timing views of the kit are typical only. Every timing figure that
-passes through an SRAM is therefore an estimate, and the Liberty model of the
-top inherits that.
+Each timing model is written from the routed level with its extracted
+parasitics and built clock tree, clocks propagated. It holds a setup and a
+hold value for each input against its clock pin, and a clock-to-output table
+against the load for each output. A clock pin that carries one clock also
+gets its minimum and maximum insertion delay. Port delays, output loads,
+input drivers, clock uncertainty and the 5% derates are set aside while a
+model is written, so the chip's constraints must add their own uncertainty.
+Note that the setup and hold values carry no OCV: at SS the partition's own
+derated timing is 14 to 21 ps worse on the arcs we compared. The flat timing
+of the block therefore stays the reference at sign-off.
 
-Placement
----------
+ASAP7 has a single RC rule set, so one extraction serves all three corners
+and is handed off once. The SRAMs have a typical view only, so every SS or FF
+figure on a path through them is an estimate.
 
-The planned outline is 238.7 um wide and 358 um tall (1.5 times as tall as
-wide), an estimate until the first floorplan from measured synthesis. The rx
-buses enter on the west edge and the tx buses leave on the east edge, port 0
-at the north in both cases, so the front-end and the capture buffer should sit
-beside those edges. AXI4-Lite, the capture-controller port, the clocks, the
-resets, ``tod_ns`` and the phase outputs are on the north edge, and the scan
-pins on the south edge. The block routes signals on M1 to M7 and its power mesh
-on M8 and M9, so the chip cannot route over it.
+``make check-liberty LEVEL=...`` compares each view with the level's own
+routed timing at the ports chosen by rule (the two inputs and two outputs with
+the least setup slack, the input with the least hold slack, and every clock
+pin) and fails beyond 3 ps. ``make handoff-pins`` checks that every netlist
+port is a pin of each view and has timing arcs. On the partition of run P11
+the views agreed with the layout to 0.01 ps on setup and hold and 2.2 ps on
+clock-to-output. The top's views of run T10 failed both checks: the
+AXI4-Lite, ``cap_*`` and scan ports had no arcs, because their registers are
+clocked by clocks generated on the divider gates, which a timing model cannot
+relate to a port, and the views counted a BUFx4 input driver (about 35 ps on
+``clk_core``). The top's views are therefore written in constraints of their
+own (``constraints/iris_tsnt_view.sdc``), in which ``clk_core`` and
+``scan_clk`` pass the divider gates and no driver is set. Every ``clk_half``
+and ``clk_qtr`` edge is a ``clk_core`` edge, so the arcs hold as written, and
+the chip's constraints give the AXI4-Lite ports a multicycle of 2 and the
+capture-controller ports one of 4 against ``clk_core``. The four constant
+output bits (``s_axi_bresp[0]``, ``s_axi_rresp[0]``, ``cap_event_verdict[4:3]``)
+have no arcs.
+
+On run T11 the pin check passes on all three views of both levels, and the
+arc comparison passes on the partition (P12) but not on the top. The
+comparison times the top in its flow constraints, where the AXI4-Lite and
+scan ports belong to the clocks generated on the gates, and it does not yet
+relate those to the view's ``clk_core`` and ``scan_clk`` arcs (24 rows). Of
+the clock pins, the ``clk_core`` maximum tree path differs by 3.4 ps against
+a 3 ps tolerance, and the ``scan_clk`` maximum tree path reads 3.3 ns at SS
+in the layout's own timing against 0.54 ns in the view, which was not
+explained.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 243.216 um by 365.040 um (88,783.6 um2, run T10).
+Signals are routed on M1 to M7 and the power mesh takes M8 and M9, so the chip
+cannot route over the block. The pins on the west and east edges are on M4,
+those on the north and south edges on M5. Positions below are those of the
+final DEF of run T10, in um from the south-west corner. Each frame port sits
+at the latitude of its own partition, port 0 at the north, so the front-end
+and the capture buffer should be placed beside those edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - count
+     - edge
+     - position (um)
+   * - ``rx0_*``, ``rx1_*``, ``rx2_*``, ``rx3_*``
+     - 104 each
+     - west
+     - y 314.4 to 324.3, 225.9 to 235.7, 137.3 to 147.2, 48.7 to 58.6
+   * - ``tx0_*``, ``tx1_*``, ``tx2_*``, ``tx3_*``
+     - 113 each
+     - east
+     - y 276.5 to 287.2, 188.0 to 198.7, 166.9 to 177.6, 78.3 to 89.0
+   * - ``s_axi_*``, ``cap_*``, ``tod_ns[63:0]``, ``half_phase``,
+       ``qtr_phase``, ``clk_core``, ``scan_clk``, ``rst_core_n``,
+       ``rst_half_n``, ``rst_qtr_n``
+     - 200
+     - north
+     - x 142.0 to 161.1
+   * - ``scan_mode``, ``scan_en``, ``scan_in[31:0]``, ``scan_out[31:0]``
+     - 66
+     - south
+     - x 142.0 to 148.2
+
+Port budgets
+------------
+
+The outside delay is the share of the clock period that logic outside the
+block may use before an input pin or after an output pin. Every budget counts
+from the block's own clock arrival (see Clocks), and the minimum outside delay
+is 0 on every port. The block was timed with a ``BUFx4_ASAP7_75t_R`` driving
+each input and 5 fF on each output, so a stronger load or a slower edge at the
+pins comes out of these budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - clock
+     - outside delay
+   * - frame in
+     - ``rxN_*``
+     - ``clk_core``
+     - input 40%, 356 ps
+   * - frame out
+     - ``txN_*``
+     - ``clk_core``
+     - output 40%, 356 ps
+   * - time of day
+     - ``tod_ns[63:0]``
+     - ``clk_core``
+     - input 40%, 356 ps
+   * - divided clock phase
+     - ``half_phase``, ``qtr_phase``
+     - ``clk_core``
+     - output 40%, 356 ps
+   * - registers
+     - ``s_axi_*``
+     - ``clk_half``
+     - 55%, 978 ps
+   * - capture controller
+     - ``cap_*``
+     - ``clk_qtr``
+     - 45%, 1600 ps
+   * - resets
+     - ``rst_core_n``, ``rst_half_n``, ``rst_qtr_n``
+     - asynchronous
+     - none; inside the block the wire to each synchronizer is held to 889 ps
+   * - scan, functional mode
+     - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - ``clk_core``
+     - input 40%, 356 ps; output 5%, 44 ps
+   * - scan, shift mode
+     - every other input and output
+     - ``scan_clk``
+     - 40%, 2000 ps
+   * - test mode and shift enable
+     - ``scan_mode``, ``scan_en``
+     - static
+     - held by case analysis in both modes, so not timed
+
+``scan_out`` keeps only 5% outside in functional mode because nothing samples
+it there. The AXI4-Lite and ``cap_*`` budgets are in periods of the divided
+clocks, whose edges the chip sees through ``half_phase`` and ``qtr_phase``.
 
 Clocks
 ------
@@ -68,71 +205,159 @@ Clocks
 
    * - pin
      - frequency
-     - source
+     - use
    * - ``clk_core``
      - 1.125 GHz (889 ps)
-     - analyzer PLL, north edge
+     - analyzer PLL, every functional register
    * - ``scan_clk``
      - 200 MHz (5000 ps)
-     - pin on the north edge beside ``clk_core``, used in scan shift only
+     - scan shift only
 
-``clk_half`` (562.5 MHz) and ``clk_qtr`` (281.25 MHz) are made inside the block
-by gating ``clk_core``, and neither leaves the block. The block tells the chip
-their phase on two ``clk_core`` outputs. ``half_phase`` is high in each
-``clk_core`` cycle that ends with a ``clk_half`` edge, and ``qtr_phase`` in each
-cycle that ends with a ``clk_qtr`` edge. Logic outside that drives or samples
-the AXI4-Lite and ``cap_*`` ports runs on ``clk_core`` and uses these two
-signals as clock enables, so its registers move on the divided edges.
+The root of the block's tree is a clock mux that selects ``scan_clk`` when
+``scan_mode`` is high. ``clk_half`` (562.5 MHz) and ``clk_qtr`` (281.25 MHz)
+are made inside the block by two clock gates on that root, and neither leaves
+the block. Internal paths are timed with 27 ps of setup uncertainty on
+``clk_core`` (3% of the period) and 8 ps for hold, so the PLL's period jitter
+must fit within the setup figure.
 
-The divide counter behind the phases never stops. It is cleared only when all
-three resets are asserted together, and the clear can lengthen one divided
-cycle but never shorten one. Outside logic that follows ``half_phase`` and
-``qtr_phase`` stays in step through every reset.
-
-The clock tree is built for a leaf arrival of 550 ps from the ``clk_core`` pin,
-within the specification's 600 ps (715 ps for the divided clocks). The
-partition's own tree takes 245 ps at SS from its ``clk_core`` pin (run P4);
-the top's tree is not built yet. The port budgets below count from the
-mean clock arrival at the block's port registers, so the chip's clock at the
-registers that face the block must be balanced to that insertion delay.
-
-Port budgets
-------------
-
-The outside delay is the share of the period that logic outside the block may
-use, before an input pin or after an output pin.
+The SDC places every port delay on the register nearest the mean arrival of
+its clock, so the port budgets hold when the chip's registers that face the
+block see their clock edge this long after the edge at the block's
+``clk_core`` pin. Any difference comes out of the outside delay. The figures
+are the mean arrivals of the sign-off run on T10 (functional mode, and
+``scan_clk`` in shift).
 
 .. list-table::
    :header-rows: 1
 
-   * - interface
-     - pins
-     - edge
-     - clock
-     - outside delay
-   * - frame in
-     - ``rxN_*``
-     - west
-     - ``clk_core``
-     - 40%, 356 ps
-   * - frame out
-     - ``txN_*``
-     - east
-     - ``clk_core``
-     - 40%, 356 ps
-   * - registers
-     - ``s_axi_*``
-     - north
-     - ``clk_half``
-     - 55%, 978 ps
-   * - capture controller
-     - ``cap_*``
-     - north
-     - ``clk_qtr``
-     - 45%, 1600 ps
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - 554.2 ps
+     - 413.2 ps
+     - 334.5 ps
+   * - ``clk_half``
+     - 544.8 ps
+     - 397.9 ps
+     - 317.7 ps
+   * - ``clk_qtr``
+     - 548.4 ps
+     - 398.9 ps
+     - 316.7 ps
+   * - ``scan_clk``
+     - 579.3 ps
+     - 421.9 ps
+     - 333.6 ps
 
-The interface specification gives no budget for ``tod_ns``, ``half_phase`` and
-``qtr_phase``. The delivered SDC states the one that the block is built to.
+Inside the block the flat insertion from the ``clk_core`` pin to every
+register clock pin, partitions included, measures as follows (run T11). The
+specification allows 600 ps for ``clk_core`` and 715 ps for the divided
+clocks, and 100 ps of skew within each. The ``clk_half`` figures include the
+SRAM clock pins, which set its minimum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - SS min, mean, max
+     - skew at SS
+     - FF min, mean, max
+     - skew at FF
+   * - ``clk_core``
+     - 28,358
+     - 491.1, 529.9, 565.2 ps
+     - 74.0 ps
+     - 303.2, 329.3, 350.8 ps
+     - 47.6 ps
+   * - ``clk_half``
+     - 2,349
+     - 479.0, 543.0, 559.1 ps
+     - 80.1 ps
+     - 287.9, 324.8, 338.8 ps
+     - 51.0 ps
+   * - ``clk_qtr``
+     - 1,308
+     - 516.7, 537.4, 561.1 ps
+     - 44.4 ps
+     - 304.9, 319.9, 343.1 ps
+     - 38.3 ps
+
+Divided clock phase
+~~~~~~~~~~~~~~~~~~~
+
+``half_phase`` is high during each ``clk_core`` cycle that ends with a
+``clk_half`` edge, and ``qtr_phase`` during each cycle that ends with a
+``clk_qtr`` edge. Both come from ``clk_core`` registers. Logic outside that
+drives or samples the AXI4-Lite and ``cap_*`` pins runs on ``clk_core`` and
+uses these two signals as clock enables, so its registers move on the divided
+edges. For example, a fabric register that drives ``s_axi_wdata`` loads only
+at the end of a cycle in which ``half_phase`` is high, and the block captures
+it at the next ``clk_half`` edge, 1778 ps later. The chip's constraints must
+give these paths two (AXI4-Lite) or four (``cap_*``) ``clk_core`` cycles for
+setup, with hold checked against the launching edge, to match the budgets
+above.
+
+The divide counter behind the phases never stops. It is cleared only when all
+three resets are asserted together, and the clear can lengthen one divided
+cycle but never shorten one, so outside logic that follows ``half_phase`` and
+``qtr_phase`` stays in step through every reset.
+
+Crossing skew
+-------------
+
+Every path between ``clk_core``, ``clk_half`` and ``clk_qtr`` is timed as a
+synchronous path, so the skew between the launching and the capturing register
+of each crossing matters as much as the skew within a domain. We measure it on
+the flat layout (both final netlists with their parasitics, the four partition
+copies in place) as the largest difference in clock arrival between the two
+registers of any crossing pair, each arrival taken midway between its early and
+late value. A clock gate whose enable comes from another clock is a crossing
+endpoint too, with its own clock pin as the capture arrival. The specification
+sets 100 ps between ``clk_core`` and either divided clock. It sets no limit
+between ``clk_half`` and ``clk_qtr``, and that pair is reported without one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - register pairs
+     - SS
+     - FF
+     - limit
+     - run
+   * - ``clk_core`` and ``clk_half``
+     - 1,157
+     - 39.9 ps
+     - 37.4 ps
+     - 100 ps
+     - T11
+   * - ``clk_core`` and ``clk_qtr``
+     - 20
+     - 22.9 ps
+     - 15.3 ps
+     - 100 ps
+     - T11
+   * - ``clk_half`` and ``clk_qtr``
+     - 6,556
+     - 73.1 ps
+     - 49.3 ps
+     - none
+     - T11
+
+Since run T11 every clock gate of the divided clocks is copied beside its
+registers, so a gate's clock pin arrives one gate delay before them rather
+than at the head of a subtree. In T10 the worst pairs ended at such gates
+(108.6 ps and 133.2 ps at SS). In T11 the worst ``clk_core`` to ``clk_half``
+pair at SS joins a partition's ``evt_local[2]`` (510.5 ps) to the collector's
+``slot_local[2]`` (550.4 ps); at FF it ends at a gate copy that a partition's
+``evt_valid`` enables. Between ``clk_half`` and ``clk_qtr`` the worst pair
+ends at a copy of the shaper gate that the engine's ``result_valid``
+enables (556.6 ps against 483.5 ps at SS). No ``clk_core`` register launches
+a path to ``clk_qtr``, so that row comes from the 20 paths from ``clk_qtr``
+registers back into the top's ``clk_core`` port links.
 
 Latency
 -------
@@ -141,14 +366,19 @@ A word sampled on ``rxN_*`` at ``clk_core`` edge k is driven on ``txN_*`` from
 edge k+47, and the capture buffer samples it at edge k+48. This holds in every
 cycle, whether the word is valid or not, and the capture buffer aligns to it.
 During a core reset, and until the words sampled after it arrive, the tx
-outputs are 0.
+outputs are 0. The bench measured 48 cycles on every word of every run,
+the sustained workload included (sign-off run on T10).
 
 Resets
 ------
 
 ``rst_core_n``, ``rst_half_n`` and ``rst_qtr_n`` are asynchronous and active
-low. ``clk_core`` must keep running through every reset, and the resets may be
-asserted and released in any order.
+low, and may be asserted and released in any order. Each passes a two-flop
+synchronizer and two plain registers of its own domain inside the block, so
+assertion takes effect a few cycles after the pin falls and release is
+synchronous. ``clk_core`` must keep running through every reset, and the
+divided clocks then keep running too. Each reset must stay low for at least
+its minimum length, counted in cycles of its own clock.
 
 .. list-table::
    :header-rows: 1
@@ -166,42 +396,147 @@ asserted and released in any order.
      - 8 ``clk_qtr`` cycles
      - 28.4 ns
 
+At power-up all three should be asserted together for at least 64
+``clk_core`` cycles. That covers every minimum and also clears the divide
+counter, so ``half_phase`` and ``qtr_phase`` start from a known count.
+
 The AXI4-Lite slave is reset by ``rst_half_n``, and a transfer in progress is
 lost with it. The fabric's reset of this port must therefore be asserted
-together with ``rst_half_n``. While any domain is in reset the slave accepts no
-transfer, so a master that starts one then waits until all domains are out of
-reset. ``STATUS`` shows which domains are ready.
-
-Power
------
-
-The block's power mesh is on M8 and M9 and is fed from bump pads on a 50 um
-pitch over the whole block, with one row over the SRAM columns, where the
-power density is highest. The chip's bump array must place supply bumps at
-those positions. The 3% static drop limit is counted from the bumps, with
-2.6% allowed on the top grid and 0.4% inside a partition. The drop in the
-package and above the bumps is not part of it. We take each 256x64 SRAM as 2 mW and each
-256x128 as 3.5 mW at ``clk_half``, 38 mW for all 16. The block's power from the
-sustained workload is not yet produced.
+together with ``rst_half_n``. While any domain, or any partition's reset
+pipeline, is in reset the slave accepts no transfer, so a master that starts
+one then waits until all domains are out of reset. The slave can still accept
+a transfer up to 6 ``clk_core`` cycles after ``rst_core_n`` falls and up to 10
+after ``rst_half_n`` or ``rst_qtr_n`` falls. ``STATUS`` shows which domains are
+ready.
 
 Test
 ----
 
-``scan_mode`` is held high in test and selects ``scan_clk`` at the clock root.
-``scan_en`` enables shift. There are 32 chains, 0 to 23 through the partitions
-(six each) and 24 to 31 at the top. Each top chain keeps to one clock tree,
-so no shift path crosses between trees and no chain has a lockup latch:
-chains 24 and 25 hold ``clk_core`` flops, 26 to 29 ``clk_half`` flops and 30
-and 31 ``clk_qtr`` flops.
-In functional mode nothing samples ``scan_out``, which then carries the
-last flop of each chain, so the functional constraints keep only 5% of the
-``clk_core`` cycle outside it. Every port has a buffer at the top: the
-``rx`` pins' buffers stand in a channel of rows along the west edge, at each
-pin's latitude, each followed by two RVT BUFx2 as hold delay before the
-partition pin (about 30 ps at FF, 60 ps at SS).
+``scan_mode`` is held high in test. It selects ``scan_clk`` at the clock root
+and holds both divider gates open, so every scan flop shifts on ``scan_clk``.
+``scan_en`` high selects the scan inputs. Chain k runs from ``scan_in[k]`` to
+``scan_out[k]``. Every flop is on a chain except the reset synchronizers and
+the divide counter. Each scan flop passes its scan input inverted, so a chain
+of odd length returns the pattern inverted. The longest chain has 1,149 flops,
+so a full load takes 1,149 ``scan_clk`` cycles, 5.7 us at 200 MHz.
 
-Sign-off status
----------------
+.. list-table::
+   :header-rows: 1
 
-The README holds the table of targets against measured results and states
-whether the block is signed off.
+   * - chains
+     - where
+     - clock tree in functional mode
+     - flops per chain (run T10)
+   * - 0 to 23
+     - partitions, ``u_portN`` carries 6N to 6N+5 in order
+     - ``clk_core``
+     - 1,148 on even chains, 1,149 on odd chains
+   * - 24, 25
+     - top
+     - ``clk_core``
+     - 389, 390
+   * - 26 to 29
+     - top
+     - ``clk_half``
+     - 582, 583, 582, 583
+   * - 30, 31
+     - top
+     - ``clk_qtr``
+     - 652, 652
+
+The chains hold 31,977 scan flops, 27,564 of them in the partitions. Each top
+chain keeps to one clock tree, so no shift path crosses between trees and no
+chain needs a lockup latch. The scan shift simulation of the final netlists of
+run P11 and run T10 shifted a pattern through every chain without a miss
+(``make signoff-scan``).
+
+Power
+-----
+
+The block's power mesh on M8 and M9 is fed from bump pads on a 50 um pitch
+over the whole block, with one row over the SRAM columns, where the power
+density is highest. In each bump column VDD and VSS pads alternate 25 um
+apart, staggered between columns, and the chip's bump array must place supply
+bumps at those positions. The 3% static drop limit is counted from the bumps,
+with 2.6% allowed on the top grid and 0.4% inside a partition. The drop in the
+package and above the bumps is not part of it.
+
+The power figures come from the bench's sustained workload (minimum-size
+frames at line rate on all four ports, ``clk_core`` at 889 ps), at TT, with
+each partition counted at the power of its own run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power
+     - run
+   * - four partitions, 6.704 mW each
+     - 26.8 mW
+     - P11
+   * - 16 SRAMs
+     - 64.4 mW
+     - T10
+   * - the top's own cells (clock 2.06 mW, registers 1.86 mW, logic 1.31 mW)
+     - 5.2 mW
+     - T10
+   * - block
+     - 96.4 mW
+     - T10
+
+The SRAM row is an estimate. The sign-off power run counts each SRAM with the
+power of its typical Liberty view (26.4 mW for all 16) plus the power that the
+specification sets for it at ``clk_half`` (2 mW for each 256x64 and 3.5 mW for
+each 256x128, 38 mW for all 16), so the row errs high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - static IR drop
+     - VDD
+     - VSS
+     - limit
+     - run
+   * - top grid, from the bumps
+     - 1.92% (13.4 mV)
+     - 2.04% (14.3 mV)
+     - 2.6%
+     - T10
+   * - inside a partition, from its M5 pins
+     - 0.27% (1.87 mV)
+     - 0.32% (2.26 mV)
+     - 0.4%
+     - P11
+
+The worst top drop is over ``u_gcl_b[3]``, a gate control list bank of port 3
+near the south-east corner. The two levels' worst drops add up to 2.36%
+against the 3% limit.
+
+Open items and estimates
+------------------------
+
+Both levels read ``SIGNOFF PASS`` on the main build folder (runs P12 and
+T11), and the project's checks pass on T11; the closure run from a clean
+clone has not yet been made, so the block is not released. The README holds
+the table of targets against measured results. What the chip team should
+know:
+
+* Flat hold is met with little margin: +1.6 ps at SS and +4.0 ps at FF in
+  both modes (run T11). Setup is +4.4 ps at SS flat and +5.8 ps in sign-off.
+* The ``clk_half`` SRAM clock pins arrive about 80 ps before the latest
+  ``clk_half`` registers at SS (run T11), which is within the skew limit.
+* The SRAM timing views of the kit are typical only. Paths through an SRAM are
+  timed at SS and FF on those views with a 10% derate instead of 5%, so every
+  timing figure that passes through an SRAM is an estimate, and so are the
+  SRAM power and the IR drop that rests on it.
+* Power is given at TT only, from an activity without cell delays, so glitch
+  power is left out. All four partitions are counted at the power of
+  ``u_port0``.
+* The IR drop is static, with ideal supplies at the bump feed points. Dynamic
+  drop and electromigration were not run.
+* No capture mode was timed and no test patterns were generated. The two
+  signed-off modes are functional and scan shift, which hold ``scan_en`` and
+  ``scan_mode`` by case analysis.
+* The flat timing and the crossing skew use the flow's own extraction, not a
+  separate sign-off extractor, and no timing was run with the chip's clock
+  tree in front of the block.

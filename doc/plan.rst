@@ -273,21 +273,44 @@ mean arrival is nearest 550 ps. The partition's own tree is counted as its mean
 insertion behind the BUFx12f that feeds its pin at the top (227 ps at SS in
 run P10), not behind the SDC's port driver, which gave 29 ps more.
 
-A leaf net of the tree builder can reach a few registers far from the rest
-(run T5: registers 47 um to either side of their leaf buffer, 69 ps of slew
-at SS). Up to run T5 the ECO put a buffer in series before each such
-register, which made eight ``clk_half`` registers 30 ps late and the
-``clk_half`` skew 128.6 ps. From run T6 the trim stage
-(``flow/route_trim.tcl``) gives the far registers of a leaf, grouped by
-their side of the leaf buffer, a copy of the leaf buffer driven from its
-input, so they stay at the leaf's depth; from run T9 the copy stands a
-sixth of the way from the leaf buffer towards them. It works on the
-extracted wires at SS to 55 ps, because sign-off judges register clock-pin
-slew at TT against 60 ps and TT read up to 95% of the SS figure in run T5.
-This closed the clock-pin slew, but not the ``clk_half`` skew: in run T9 its
-latest registers sit on a leaf whose input wire from the tree builder's
-split buffer takes 96 ps at SS, and on the copies near 630 ps, against
-516 ps for the earliest SRAM clock pin (126 ps of skew).
+The divided clocks need a tree of their own shape. Their registers fill the
+logic strip, which is about 20 um wide and as tall as the die, and up to run
+T10 the tree builder spread their leaves along it unevenly: the latest
+``clk_half`` registers hung on a leaf whose input wire took 96 ps at SS, and
+below every clock gate it built a subtree of about 100 ps, so a gate's clock
+pin stood that far ahead of its registers. A gate whose enable comes from
+``clk_core`` is a crossing endpoint, and these gates set the crossing skew
+(108.6 ps in run T10). Since run T11 ``flow/top_clock.tcl`` builds the
+divided clocks in three steps before the tree builder runs:
+
+* Gate copies. Each clock gate of ``clk_half`` and ``clk_qtr`` is split by
+  port band and then into clusters of at most 16 registers within a half
+  perimeter of 30 um, and every cluster gets a copy of the gate (an ICGx4)
+  placed among its registers, which it drives without a tree of its own. The
+  copies share the enable and the test enable. A gated register then arrives
+  one gate delay after its gate's clock pin, about 35 ps at SS.
+* Trunk. A buffer beside the divider gate drives a north and a south buffer,
+  each halfway between two port bands, and each of them a tap at the centre
+  of its bands. The wires from the gate to every tap are therefore equal. The
+  trunk cells are BUFx16f, because the tree builder skips a net that one of
+  its own cells already drives (CTS-0105).
+* Band trees. The tree builder builds a tree on each tap net alone
+  (``clock_tree_synthesis -clk_nets``), so no leaf reaches across a band.
+
+After the tree builder, the early bands get BUFx4f delay buffers ahead of
+their tap until each band's mean is within 10 ps of the latest, and the
+leaves more than 15 ps ahead of their clock's mean get delay buffers ahead
+of their driver. The latter mostly evens out the gate delay between plain
+and gated leaves. The branches from the root mux are then balanced as
+before.
+
+In run T11 the ``clk_half`` spread was 29.1 ps at the tree stage and 80.1
+ps flat on the final layout, and the crossing skew to ``clk_core`` 39.9 ps
+(108.6 ps in T10). What sets the ``clk_half`` figure now is the SRAM branch,
+which is balanced on estimated wires, came out 33 ps early once routed, and
+has no delay buffer for the routed ECO to lengthen. The trim stage still
+gives the far registers of a slow leaf a copy of its driver, now a leaf
+buffer or a gate copy (10 copies in T11).
 
 Crossings
 ---------

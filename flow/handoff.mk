@@ -137,7 +137,7 @@ handoff-pins: $(HANDOFF_DIR)/$(LEVEL).v $(foreach corner,$(HANDOFF_CORNERS),$(HA
 check-liberty: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(LEVEL)_$(corner).lib)
 	$(PYTHON) scripts/check_liberty.py arcs --top $(LEVEL) \
 	  --liberty $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_DIR)/$(LEVEL)_$(corner).lib) \
-	  --db $(HANDOFF_FLOW)/final.odb --spef $(HANDOFF_FLOW)/final.spef --sdc $(or $(VIEW_SDC),$(SDC_FLOW)) \
+	  --db $(HANDOFF_FLOW)/final.odb --spef $(HANDOFF_FLOW)/final.spef --sdc $(SDC_FLOW) \
 	  --slow-libs $(SLOW_LIBS) $(MACRO_LIBS) $(BLOCK_SLOW_LIBS) \
 	  --typical-libs $(TYPICAL_LIBS) $(MACRO_LIBS) $(subst _slow.lib,_typical.lib,$(BLOCK_SLOW_LIBS)) \
 	  --fast-libs $(FAST_LIBS) $(MACRO_LIBS) $(BLOCK_FAST_LIBS) \

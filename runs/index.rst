@@ -231,15 +231,44 @@ includes the four partitions and the 16 SRAMs as blocks.
      - 0
      - 0
      - 59738.0
+   * - R1
+     - ``iris_tsnt``
+     - 245a554 in a fresh clone, 8 threads, T10's partition
+     - the top's stages from ``macros`` to ``abstract`` again, compared with T10's
+     - identical to T10
+     - identical to T10
+     - identical to T10
+     - 0
+     - 0
+     - identical to T10
+   * - P12
+     - ``tsn_port``
+     - 307cdbc and 28ecf09, 8 threads
+     - tree to views again, whole sign-off run
+     - +13.2 (sign-off)
+     - 0
+     - +8.6 (FF, sign-off)
+     - 0
+     - 0
+     - 5467.8
+   * - T11
+     - ``iris_tsnt``
+     - 307cdbc to 28ecf09, 8 threads, on P12
+     - divided-clock trunk and gate copies, GDS, views, whole sign-off run
+     - +5.8 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 0
+     - 0
+     - 59677.3
 
 The top's routed runs give the flat timing's setup and hold, with both
 netlists and their SPEF, at SS for setup and FF for hold. T4's setup misses
 are the scan output paths, which T5's functional SDC gives 5% outside.
 
 ``signoff.csv`` is written by ``signoff run ... --record``. The partition's
-row comes from run P11, which reads ``SIGNOFF PASS``, and the top's from run
-T10, which reads ``SIGNOFF OPEN``; a whole run compares its main figures
-with them.
+rows come from run P12 and the top's from run T11, both of which read
+``SIGNOFF PASS``; a whole run compares its main figures with them.
 
 Records:
 
@@ -263,10 +292,15 @@ Records:
 * ``t6_t10_iris_tsnt_trim.rst``: the first ``make signoff`` from a clean
   checkout (C1), the ``rx`` hold delay cells and the routed trim stage (T6
   to T10).
+* ``p12_t11_correlation_clock_tree.rst``: the top built twice at one commit
+  (R1), the correlation between the flow's timing and sign-off's, and the
+  divided-clock trunk with clock gate copies (P12, T11).
 
-Pictures: ``tsn_port_place.png`` (P3), ``tsn_port_final.png`` (P4, the filled
-rows with the M5 wiring in red), ``iris_tsnt_place.png`` (T1) and
-``iris_tsnt_final.png`` (T10, routed, with the M5 wiring in red), made by
-``make image``. In the top picture the four partitions are the grey column on
-the west, port 0 at the north, and the SRAM columns lie east of the top
-logic strip.
+Pictures: ``tsn_port_place.png`` (P3) and ``iris_tsnt_place.png`` (T1),
+made by ``make image``; ``iris_tsnt_units.png``, ``iris_tsnt_clock.png``,
+``iris_tsnt_small.png`` (T11), ``tsn_port_units.png`` and
+``tsn_port_clock.png`` (P12), copies of what ``make images`` writes from the
+final DEF files: standard cells coloured by unit (cells without a unit in
+their name take the unit of their nearest named neighbours in the netlist),
+macros and partitions as named outlines, and each clock net as a star from
+its driver to its loads, coloured by domain. Port 0 is at the north.

@@ -9,55 +9,70 @@ built in ASAP7 at 1.125 GHz with two divided clocks, as a port partition
 (`tsn_port`) hardened once and placed four times, and a top (`iris_tsnt`) with
 the shared logic and 16 SRAMs.
 
-![routed top: partitions on the west, SRAM columns on the east](runs/iris_tsnt_final.png)
+![routed top: the four partitions on the west, the logic strip coloured by unit, the SRAM columns on the east](runs/iris_tsnt_small.png)
 
-The design is **not signed off**. The partition reads `SIGNOFF PASS`. The
-top's sign-off is open on one item, a hold path in the shift mode at FF
-that misses by 2.5 ps; the project's own clock check misses the `clk_half`
-skew and the `clk_core` to `clk_half` crossing skew. Every open item stands
-in `signoff/pending` with its figure. The RTL is frozen (see
-`doc/plan.rst`).
+Both levels read `SIGNOFF PASS` on the main build folder: the partition in
+run P12 and the top in run T11, built on P12's views. The project's own
+checks pass on T11 too. The closure target is one `make signoff` from a
+fresh clone with an empty build folder that gives this result; that run has
+not been made at this commit, so the design is not yet released. The RTL is
+frozen (see `doc/plan.rst`).
 
 ## Targets and results
 
 Figures at the slow corner use 5% derates and the specification's
 uncertainty. The partition figures come from its whole sign-off run on run
-P11; the top figures from run T10, routed with the P11 partition as a block,
-and from the project's checks on it. Runs are listed in `runs/index.rst`.
+P12; the top figures from run T11, routed with the P12 partition as a
+block, and from the project's checks on it. Runs are listed in
+`runs/index.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | event rate, sustained minimum frames on four ports | at least 148.8 events/us | 150 events/us | bench `workload` |
 | latency of every word | exactly 48 `clk_core` cycles | 48 minimum, 48 maximum | all 12 bench runs |
-| partition cells | about 25,000, at most 50,000 | 25,276 synthesized, 35,062 placed | P11 |
-| top cells of its own | about 17,000, at most 34,000 | 20,533 synthesized with 4 partitions and 16 SRAMs as instances; 30,614 placed | T10 |
-| setup at SS, 889 ps | no negative slack | partition +18.7 ps (sign-off); top +3.0 ps (sign-off), +3.0 ps in flat timing | P11, T10 |
-| hold at SS and FF | no negative slack | partition +8.4 ps SS, +8.5 ps FF (sign-off); top +19.2 ps SS, +8.8 ps FF, in shift +0.7 ps SS and -2.5 ps FF on one path (sign-off, missed); flat +0.9 ps SS, +5.7 ps FF, in shift +10.4 ps FF | P11, T10 |
-| insertion delay | 600 ps `clk_core`, 715 ps divided, pin to leaves | flat, at SS: `clk_core` 582.3 ps, `clk_half` 641.9 ps, `clk_qtr` 563.2 ps | T10 |
-| skew | 100 ps in a domain and at crossings | flat, at SS: `clk_core` 75.7 ps, `clk_half` 126.2 ps (missed), `clk_qtr` 32.6 ps, `clk_core` to `clk_half` 108.6 ps (missed), to `clk_qtr` 21.2 ps | T10 |
-| SLVT share | at most 32% of cells | 1.33% of the flat design's cells | T10 |
-| partition utilization | 58% | 56.3% (sign-off) | P11 |
-| channels between partitions | at most 12 um | 10.26 um; the `rx` buffer channel on the west edge is 8.208 um | T10 |
-| routing layers | M1 to M5 partition, M1 to M7 top | partition signals on M2 to M5; top signals on M2 to M7 | P11, T10 |
-| static IR drop | 0.4% partition, 2.6% top | partition 0.32%; top 2.04% with the bumps as sources | P11, T10 |
-| DRC and LVS | clean | partition: no violation beyond a stock block's, LVS clean; top: no router violation, no DRC violation beyond a stock block's in the windows drawn, LVS traced with the SRAMs as black boxes | P11, T10 |
-| mutants caught | 26 of 30 and 14 of 20 | partition 26 of 30 and 18 of 20; top 29 of 30 and 19 of 20 | P11, T10 |
-| coverage | 90% of lines and branches | partition 99.1% of lines, 98.2% of branches; top 99.5% of lines, 98.6% of branches | P11, T10 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF OPEN (29 checks pass; slack open on one path) | P11, T10 |
+| partition cells | about 25,000, at most 50,000 | 25,276 synthesized, 35,110 placed | P12 |
+| top cells of its own | about 17,000, at most 34,000 | 20,533 synthesized with 4 partitions and 16 SRAMs as instances; 29,640 placed | T11 |
+| setup at SS, 889 ps | no negative slack | partition +13.2 ps (sign-off); top +5.8 ps (sign-off), +4.4 ps in flat timing | P12, T11 |
+| hold at SS and FF | no negative slack | partition +11.5 ps SS, +8.6 ps FF (sign-off); top +20.6 ps SS, +7.6 ps FF, in shift +12.9 ps SS and +7.6 ps FF (sign-off); flat +1.6 ps SS, +4.0 ps FF in both modes | P12, T11 |
+| insertion delay | 600 ps `clk_core`, 715 ps divided, pin to leaves | flat, at SS: `clk_core` 565.2 ps, `clk_half` 559.1 ps, `clk_qtr` 561.1 ps | T11 |
+| skew | 100 ps in a domain and at crossings with `clk_core` | flat, at SS: `clk_core` 74.0 ps, `clk_half` 80.1 ps, `clk_qtr` 44.4 ps; crossings `clk_core` to `clk_half` 39.9 ps, to `clk_qtr` 22.9 ps (`clk_half` to `clk_qtr` 73.1 ps, reported) | T11 |
+| SLVT share | at most 32% of cells | 1.30% of the flat design's cells | T11 |
+| partition utilization | 58% | 56.35% (sign-off) | P12 |
+| channels between partitions | at most 12 um | 10.26 um; the `rx` buffer channel on the west edge is 8.208 um | T11 |
+| die area | partition at most 10,216 um2, top at most 88,784 um2 | 10,215.3 um2 and 88,783.6 um2 | P12, T11 |
+| routing layers | M1 to M5 partition, M1 to M7 top | partition signals on M2 to M5; top signals on M2 to M7 | P12, T11 |
+| static IR drop | 0.4% partition, 2.6% top | partition 0.32%; top 2.04% with the bumps as sources | P12, T11 |
+| DRC and LVS | clean | no router violation; no DRC violation beyond a stock block's in the windows drawn; LVS traced with the SRAMs as black boxes | P12, T11 |
+| mutants caught | 26 of 30 and 14 of 20 | partition 26 of 30 and 18 of 20; top 29 of 30 and 19 of 20 | P12, T11 |
+| coverage | 90% of lines and branches | partition 99.1% of lines, 98.2% of branches; top 99.5% of lines, 98.6% of branches | P12, T11 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (27 checks pass); top SIGNOFF PASS (31 checks pass) | P12, T11 |
 
-What is closed: the RTL of both levels against the specification's bench,
-model and mutants (RTL frozen), the four-state reset simulation, the scan
-shift through every chain of both final netlists, and the partition from RTL
-to a DRC- and LVS-clean GDS with its views and a whole sign-off run that
-passes. At the top, the port buffers, the constant outputs, the IR drop,
-the slew and capacitance limits, the register clock-pin slew, the
-`clk_core` insertion and skew, setup, and hold in the flat timing at both
-corners and modes are closed. What is open at the top: one hold path in
-sign-off's shift mode at FF (-2.5 ps, `scan_in[29]` to a `clk_half`
-register's scan input), which the flow's own timing in the shift mode's
-constraints reads as met, and the `clk_half` skew and its crossing skew to
-`clk_core`, set by the tree builder's topology in the top's logic strip.
-`runs/t6_t10_iris_tsnt_trim.rst` gives the causes.
+What changed to get here is in `runs/p12_t11_correlation_clock_tree.rst`.
+The flow's own timing did not see the gated registers in the shift mode,
+because the kit's clock gate model passes no clock with `scan_en` held at 1;
+the flow now reads the same run-time copies of the views as sign-off and
+loads its constraints in sign-off's order, and `make mode-timing` shows the
+flow's worst setup and hold of each mode and corner within 0.01 ps of
+sign-off's. The divided clocks have a tree of their own: clock gates copied
+beside their registers, a trunk with a tap per port band, and the tree
+builder within each band.
+
+Open, and weak points that still pass:
+
+* The closure run from a clean clone (`make signoff`) has not been made at
+  this commit. Run R1 built the top twice at an earlier commit and got the
+  same databases, netlists, DEF files and views stage by stage.
+* The SRAM branch of `clk_half` is balanced on estimated wires only; it
+  came out 33 ps early once routed, and it now sets both the `clk_half`
+  skew (80.1 ps) and the top's worst setup path before the SLVT swap.
+* The trim stage still copies clock drivers for register clock pins over
+  55 ps at SS (10 copies in T11), several of them gate copies.
+* Flat hold at SS is +1.6 ps, less than the 4 to 6 ps that a block alone
+  can read better than flat.
+* The top's Liberty views are written in constraints in which the divided
+  clocks are left as `clk_core` through their gates, so the chip must apply
+  the multicycles of `doc/integration.rst` to the AXI4-Lite and
+  capture-controller ports.
 
 ## Using the repository
 
@@ -75,16 +90,15 @@ through global placement with the floorplan check, synthesis of the top, and
 then the top on the partition's views), writes the top's bump feed points,
 and then runs every check, continuing past failures: the sign-off command on
 each level, the project's own checks (`make checks`: flat timing in both
-modes at SS and FF, clock insertion and skew, SLVT share, utilization and
-channel width), the scan shift simulation through every chain of both final
-netlists and the four-state reset simulation. A stage is rebuilt when the
-content of its inputs or settings changes. Run C1 ran the target in one
-piece in a fresh clone of commit 6762957 with an empty build folder: 2 h 25
-min at 8 threads, beside other runs. The partition came out identical to run
-P11 (`SIGNOFF PASS`); the top read `SIGNOFF OPEN`, with figures that differ
-from run T5's at the same commit (`runs/t6_t10_iris_tsnt_trim.rst`). The
-later top runs were made with the same targets in a build folder that
-already held the partition.
+modes at SS and FF, clock insertion and skew, crossing skew for every pair
+of clocks, SLVT share, utilization and channel width), the scan shift
+simulation through every chain of both final netlists and the four-state
+reset simulation. A stage is rebuilt when the content of its inputs or
+settings changes, and a stage whose inputs changed while it ran fails
+instead of being marked done. At a fixed thread count the stages repeat
+exactly (run R1); GDS files are written without time stamps, while a SPEF
+keeps its date line. Run C1 ran the target in one piece at an older commit
+in 2 h 25 min at 8 threads.
 
 Other targets: `make STAGE LEVEL=tsn_port|iris_tsnt`, where the stages are
 `synth floorplan pins pdn scan gplace place cts route eco fill final abstract`
@@ -93,19 +107,27 @@ Other targets: `make STAGE LEVEL=tsn_port|iris_tsnt`, where the stages are
 and at the top also rebalances the clock branches; the top's `trim`
 repairs register clock-pin slew, signal slew, setup and hold on the
 extracted wires and routes only the nets that changed; `final` is an SLVT
-swap on the filled layout), `make image LEVEL=... IMAGE_STAGE=...`
-for a layout picture, `make power-sources LEVEL=iris_tsnt` for the bump feed
+swap on the filled layout), `make images` for the layout pictures of both
+levels by unit and by clock domain (those in `runs/` are copies),
+`make image LEVEL=... IMAGE_STAGE=...` for a plain picture of one stage,
+`make mode-timing LEVEL=...` for each mode's worst setup and hold at SS and
+FF beside the last sign-off run's, `make stage-clocks LEVEL=iris_tsnt` for
+the insertion, skew and crossing skew after each stage from the tree on,
+`make power-sources LEVEL=iris_tsnt` for the bump feed
 points (the committed copy is `signoff/iris_tsnt_power.toml`, compared by
 sign-off's `rebuilt` check), `make cases` to regenerate the bench's stimulus
 and expected results from the reference model, and `make xcheck` for the
 four-state reset simulation. The build folder is `build/`; keep it on a
 large disk, for example as a link.
 
-The hand-off views of each level are in `build/flow/LEVEL/` after `make
-abstract`: `final.gds`, `final.v`, `final.spef`, `final.def`, and in
-`views/` the abstract LEF and one Liberty view for each of SS, TT and FF,
-each written in a session of its own. The constraints are
-`constraints/LEVEL_func.sdc` and `constraints/LEVEL_shift.sdc`.
+`make handoff` collects the hand-off views of both levels into
+`build/handoff/LEVEL/` once it has checked that every stage is current: the
+GDS, the abstract LEF, one Liberty view for each of SS, TT and FF (each
+written in a session of its own), the final netlist, the SPEF (one RC rule
+set serves every corner), the constraints by mode and a manifest. It then
+checks that every port is a pin of each view with timing arcs, and compares
+each view with the routed level's own timing at its boundary
+(`scripts/check_liberty.py`). `doc/integration.rst` describes the views.
 
 Tools the project needs: the `signoff` command (the project's sign-off; only
 `SIGNOFF PASS` is signed off), Yosys with `read_slang`, OpenROAD and OpenSTA,
