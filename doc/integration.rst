@@ -90,13 +90,19 @@ have no arcs.
 
 On run T11 the pin check passes on all three views of both levels, and the
 arc comparison passes on the partition (P12) but not on the top. The
-comparison times the top in its flow constraints, where the AXI4-Lite and
-scan ports belong to the clocks generated on the gates, and it does not yet
-relate those to the view's ``clk_core`` and ``scan_clk`` arcs (24 rows). Of
-the clock pins, the ``clk_core`` maximum tree path differs by 3.4 ps against
-a 3 ps tolerance, and the ``scan_clk`` maximum tree path reads 3.3 ns at SS
-in the layout's own timing against 0.54 ns in the view, which was not
-explained.
+comparison times the top in its flow constraints and relates the divided
+and scan clocks to the port clocks that the views are written with
+(``VIEW_CLOCK_ALIASES`` in ``flow/iris_tsnt.mk``). The ``clk_core`` ports'
+arcs agree within 1 ps, but those of the ports on the divided clocks do not:
+``s_axi_araddr[4]`` hold reads 418.6 ps in the slow view against 146.1 ps in
+the routed timing, and ``scan_en`` setup 2239.5 ps against 974.8 ps. The
+view constraints leave ``scan_mode`` and ``scan_en`` free, so the views may
+include paths through the gates' enables that the flow constraints do not
+time; this was not settled. Of the clock pins, the ``clk_core`` maximum tree
+path differs by 3.4 ps against a 3 ps tolerance, and the ``scan_clk``
+maximum tree path reads 3.3 ns at SS in the layout's own timing against
+0.54 ns in the view, which was not explained either. Until these agree, the
+AXI4-Lite, ``cap_*`` and scan ports must be timed on the flat netlist.
 
 Outline and pins
 ----------------

@@ -142,4 +142,5 @@ check-liberty: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(LEVEL)_$(cor
 	  --typical-libs $(TYPICAL_LIBS) $(MACRO_LIBS) $(subst _slow.lib,_typical.lib,$(BLOCK_SLOW_LIBS)) \
 	  --fast-libs $(FAST_LIBS) $(MACRO_LIBS) $(BLOCK_FAST_LIBS) \
 	  $(if $(ASYNC_INPUTS),--async-input $(ASYNC_INPUTS)) $(if $(PARTITION_BLOCK),--block $(PARTITION_BLOCK)) \
+	  $(if $(VIEW_CLOCK_ALIASES),--clock-alias $(VIEW_CLOCK_ALIASES)) \
 	  --threads $(HANDOFF_THREADS) --out $(HANDOFF_DIR)/liberty_check | tee $(HANDOFF_DIR)/check_liberty.log

@@ -202,3 +202,6 @@ VIEW_CORNERS_abstract    = slow typical fast
 VIEW_SDC                 = constraints/iris_tsnt_view.sdc
 STAGE_VARIABLES_abstract = TYPICAL_LIBS VIEW_SDC
 EXTRA_INPUTS_abstract    = $(VIEW_SDC)
+# The Liberty check relates the flow constraints' divided and scan clocks to
+# the port clocks that the views are written with.
+VIEW_CLOCK_ALIASES       = clk_half=clk_core clk_qtr=clk_core scan_half=scan_clk scan_qtr=scan_clk

@@ -393,6 +393,15 @@ def compare(arguments):
     missing = [corner for corner in CORNERS if corner not in views]
     if missing:
         raise CheckError(f"no Liberty view for {' '.join(missing)}")
+    # A clock generated inside the level, every edge of which is an edge of a
+    # port clock, is compared with that port's arcs where the level's views
+    # are written with the port clock passing the generator.
+    aliases = {}
+    for item in arguments.clock_alias:
+        name, _, port = item.partition("=")
+        if not name or not port:
+            raise CheckError(f"--clock-alias {item}: expected CLOCK=PORT")
+        aliases[name] = port
     timing = own_timing(arguments)
 
     selection = timing["slow"].selection
@@ -435,15 +444,20 @@ def compare(arguments):
                 blocks = sorted(macro for macro in entry["macros"] if not macro.startswith("fakeram"))
                 if blocks:
                     notes.append(f"through the {','.join(blocks)} view")
-            if "@" in clock:
+            related = clock
+            inner = clock.split("@")[0] if "@" in clock else None
+            if inner in aliases:
+                related = aliases[inner]
+                notes.append(f"against the view's {related}")
+            if "@" in related:
                 model = None
                 notes.append("clock source is an inner pin, so the view has no arc for it")
             elif arc == "clock_to_output":
                 load = timing[corner].load.get(port, 0.0)
-                model = view.clock_to_output(port, clock, edge, load)
+                model = view.clock_to_output(port, related, edge, load)
             else:
-                model = view.check(port, clock, arc, edge)
-            if model is None and "@" not in clock:
+                model = view.check(port, related, arc, edge)
+            if model is None and "@" not in related:
                 notes.append("no such arc in the view")
             difference = None if model is None or own is None else model - own
             bad = difference is None or abs(difference) > ARC_TOLERANCE
@@ -525,6 +539,8 @@ def main():
     arcs.add_argument("--fast-libs", nargs="*", default=[])
     arcs.add_argument("--async-input", nargs="*", default=[])
     arcs.add_argument("--block", default="")
+    arcs.add_argument("--clock-alias", nargs="*", default=[], metavar="CLOCK=PORT",
+                      help="compare a clock generated inside the level with the view's arcs of a port clock")
     arcs.add_argument("--threads", type=int, default=2)
     arcs.add_argument("--out")
 

@@ -248,3 +248,17 @@ def test_constant_bits_need_no_arcs(tmp_path):
     result = run(*arguments)
     assert result.returncode != 0
     assert "constant outputs not in the netlist: other" in result.stderr + result.stdout
+
+
+def test_inner_clock_compared_with_its_port(tmp_path):
+    table = TABLE.replace("arc din setup rise nominal 23.34 clk ", "arc din setup rise nominal 23.34 clk_half@inner ")
+    liberty, tables = [], []
+    arguments = write_case(tmp_path, table=table)
+    for flag, value in zip(arguments[::2], arguments[1::2]):
+        (liberty if flag == "--liberty" else tables).append(value)
+    result = run("arcs", "--top", "blk", "--liberty", *liberty, "--table", *tables, "--clock-alias", "clk_half=clk")
+    assert "against the view's clk" in result.stdout
+    assert "clock source is an inner pin" not in result.stdout
+    result = run("arcs", "--top", "blk", "--liberty", *liberty, "--table", *tables, "--clock-alias", "clk_half")
+    assert result.returncode != 0
+    assert "expected CLOCK=PORT" in result.stdout + result.stderr
