@@ -700,6 +700,26 @@ Over the macros themselves the density is 2.5 to 2.9 W/mm2. A grid fed only
 at the die's ordinary bump sites would drop most over these columns, so the
 row of bumps runs over them and feeds the straps there directly.
 
+Flow timing
+-----------
+
+The flow must see the paths that sign-off judges, or its repair leaves them
+alone. Every stage after the tree therefore reads its layout as sign-off
+does: the parasitics first, then the SDC with ``clock_tree_built`` set, so
+that each port delay counts from the register nearest the mean clock arrival
+on real wires, then the parasitics again (``read_timing`` in
+``flow/timing.tcl``). Wherever the flow times the shift mode itself, it reads
+run-time copies of the kit's sequential views in which a clock gate passes
+the clock with ``scan_en`` held at 1 (``scripts/gate_lib.awk``), as sign-off
+does. With the kit's views no gated register was clocked in shift, and the
+trim stage read a hold path 12.9 ps better than sign-off (run T10). ``make
+mode-timing`` sets the flow's worst setup and hold of each mode and corner
+beside sign-off's; on runs T10, P12 and T11 they agree within 0.01 ps.
+
+A stage is redone when the content of its inputs or settings changes, and
+fails if one of them changes while it runs. At a fixed thread count the
+stages repeat exactly (run R1).
+
 Estimates and measurements
 --------------------------
 
