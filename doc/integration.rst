@@ -95,10 +95,12 @@ and scan clocks to the port clocks that the views are written with
 (``VIEW_CLOCK_ALIASES`` in ``flow/iris_tsnt.mk``). The ``clk_core`` ports'
 arcs agree within 1 ps, but those of the ports on the divided clocks do not:
 ``s_axi_araddr[4]`` hold reads 418.6 ps in the slow view against 146.1 ps in
-the routed timing, and ``scan_en`` setup 2239.5 ps against 974.8 ps. The
-view constraints leave ``scan_mode`` and ``scan_en`` free, so the views may
-include paths through the gates' enables that the flow constraints do not
-time; this was not settled. Of the clock pins, the ``clk_core`` maximum tree
+the routed timing, and ``scan_en`` setup 2239.5 ps against 974.8 ps. The AXI
+differences (272.5 ps at SS, 201.7 ps at TT, 161.0 ps at FF) are about the
+insertion from the ``clk_core`` pin to the divider gate, which suggests that
+the comparison's own timing counts a generated clock's latency from its gate
+rather than from the port; this was not confirmed, and the ``scan_en`` rows
+are not explained by it. Of the clock pins, the ``clk_core`` maximum tree
 path differs by 3.4 ps against a 3 ps tolerance, and the ``scan_clk``
 maximum tree path reads 3.3 ns at SS in the layout's own timing against
 0.54 ns in the view, which was not explained either. Until these agree, the
