@@ -88,23 +88,31 @@ capture-controller ports one of 4 against ``clk_core``. The four constant
 output bits (``s_axi_bresp[0]``, ``s_axi_rresp[0]``, ``cap_event_verdict[4:3]``)
 have no arcs.
 
-On run T11 the pin check passes on all three views of both levels, and the
-arc comparison passes on the partition (P12) but not on the top. The
-comparison times the top in its flow constraints and relates the divided
-and scan clocks to the port clocks that the views are written with
-(``VIEW_CLOCK_ALIASES`` in ``flow/iris_tsnt.mk``). The ``clk_core`` ports'
-arcs agree within 1 ps, but those of the ports on the divided clocks do not:
-``s_axi_araddr[4]`` hold reads 418.6 ps in the slow view against 146.1 ps in
-the routed timing, and ``scan_en`` setup 2239.5 ps against 974.8 ps. The AXI
-differences (272.5 ps at SS, 201.7 ps at TT, 161.0 ps at FF) are about the
-insertion from the ``clk_core`` pin to the divider gate, which suggests that
-the comparison's own timing counts a generated clock's latency from its gate
-rather than from the port; this was not confirmed, and the ``scan_en`` rows
-are not explained by it. Of the clock pins, the ``clk_core`` maximum tree
-path differs by 3.4 ps against a 3 ps tolerance, and the ``scan_clk``
-maximum tree path reads 3.3 ns at SS in the layout's own timing against
-0.54 ns in the view, which was not explained either. Until these agree, the
-AXI4-Lite, ``cap_*`` and scan ports must be timed on the flat netlist.
+The comparison times the top in its flow constraints, in which the divided
+and scan clocks are generated on the divider gates, and relates them to the
+port clocks that the views are written with (``VIEW_CLOCK_ALIASES`` in
+``flow/iris_tsnt.mk``). A timing model has one arc for each input, clock pin
+and edge, the worst over every register behind that pin, so the worst of the
+rows that relate to one clock pin must equal the view's arc within 3 ps and
+the others must lie within it. Latencies count from the clock edge at the
+port, a generated clock's source latency included, and the clock tree paths
+are the earliest and latest arrival at a register clock pin of the port's
+clocks.
+
+An earlier version of the comparison measured a generated clock's latency
+from its divider gate and took the tree paths from ``report_clock_latency``.
+It failed the top's views of run T11 on 30 rows: ``s_axi_araddr[4]`` hold
+read 418.6 ps in the slow view against 146.1 ps, short by exactly the
+272.5 ps from the ``clk_core`` pin to the divider gate, and the ``scan_clk``
+latest tree path read 3.3 ns, although no register clock pin of
+``scan_clk`` or of the clocks generated from it is reached later than
+535.7 ps; where ``report_clock_latency`` found its figure was not traced.
+With both corrected, the same views of run T11 and run P12 pass with no row
+beyond tolerance: ``s_axi_araddr[4]`` hold is 418.60 ps at SS in the view and
+in the layout, the tree paths agree within 0.01 ps, and the ``scan_en``
+setup rows of the ``clk_half`` and ``clk_qtr`` registers (731.96 ps and
+548.78 ps) lie within the view's arc of 2239.52 ps, which is set by a
+register inside the partitions.
 
 Outline and pins
 ----------------

@@ -337,6 +337,7 @@ def run_session(arguments, corner, libraries, table, ports):
         "LT_PORTS": " ".join(f"{kind} {port}" for kind, port in ports),
         "LT_ASYNC": " ".join(arguments.async_input),
         "LT_BLOCK": arguments.block or "",
+        "LT_ALIASES": " ".join(item.replace("=", " ", 1) for item in arguments.clock_alias),
     })
     log = table.replace(".table", ".log")
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "liberty_timing.tcl")
@@ -426,6 +427,23 @@ def compare(arguments):
                                    if key[0] in [port for _, port in selection] else 99, key[1], key[2], key[3]))
     if not keys:
         raise CheckError("the sessions reported no boundary arcs")
+    # A timing model has one arc for each pin, clock pin and edge, the worst
+    # over every register behind that clock pin. Where several of the level's
+    # clocks relate to one clock pin, the worst of their rows must equal the
+    # view's arc and the others must lie within it.
+    def related_clock(clock):
+        inner = clock.split("@")[0] if "@" in clock else None
+        return aliases.get(inner, clock)
+
+    worst_own = {}
+    for key in keys:
+        port, arc, edge, clock = key
+        for corner in CORNERS:
+            entry = timing[corner].arcs.get(key)
+            if entry is None or entry.get("nominal") is None:
+                continue
+            group = (port, arc, edge, related_clock(clock), corner)
+            worst_own[group] = max(worst_own.get(group, entry["nominal"]), entry["nominal"])
     for key in keys:
         port, arc, edge, clock = key
         for corner in CORNERS:
@@ -460,7 +478,13 @@ def compare(arguments):
             if model is None and "@" not in related:
                 notes.append("no such arc in the view")
             difference = None if model is None or own is None else model - own
-            bad = difference is None or abs(difference) > ARC_TOLERANCE
+            group_worst = worst_own.get((port, arc, edge, related, corner))
+            if difference is not None and group_worst is not None and own < group_worst - ARC_TOLERANCE:
+                # Not the worst row of its clock pin: the view's arc bounds it.
+                bad = difference < -ARC_TOLERANCE
+                notes.append(f"within the view's arc, whose worst own row is {group_worst:.2f}")
+            else:
+                bad = difference is None or abs(difference) > ARC_TOLERANCE
             failures += bad
             print(f"{port:<24} {KIND_LABELS[arc]:<10} {edge:<4} {clock:<16} {CORNER_NAMES[corner]:<6} "
                   f"{show(model):>9} {show(own):>9} {show(difference):>7} {show(own_ocv):>9}  "

@@ -160,7 +160,11 @@ proc report_arcs {derate} {
             set data [$end path]
             set capture [$end target_clk_path]
             set data_delay [expr {[$data arrival] - [[$data start_path] arrival]}]
-            set latency [expr {[$capture arrival] - [[$capture start_path] arrival]}]
+            # The capture clock path of a clock generated inside the level
+            # starts at its generator with the source latency up to it as its
+            # arrival, so the latency is counted from the clock edge, which
+            # takes it in, as the timing model does from the port.
+            set latency [expr {[$capture arrival] - [[$end target_clk_edge] time]}]
             set value [expr {$kind eq "setup" ? $data_delay - $latency + [$end margin] : $latency - $data_delay + [$end margin]}]
             set clock [clock_port [$end target_clk]]
             if {![dict exists $worst $clock] || $value > [lindex [dict get $worst $clock] 0]} {
@@ -190,14 +194,60 @@ proc report_arcs {derate} {
   }
 }
 
+# Clock tree paths
+# A timing model's minimum and maximum clock tree path of a clock pin are the
+# earliest and the latest arrival at a register behind it. They are read here
+# at every register clock pin, clock gates left out as in the port budgets'
+# measure, for the port's own clock and every clock generated from it that
+# the views are written with as that port (LT_ALIASES). A generated clock's
+# arrival includes its source latency, so each counts from the port.
+# report_clock_latency was not used: it gave scan_clk a latest path of 3.3 ns
+# at SS that no register's clock path shows.
 proc report_clock_tree {derate} {
-  foreach port $::clock_ports {
-    foreach clock [all_clocks] {
-      if {[clock_port $clock] ne $port} continue
-      sta::with_output_to_variable text [list report_clock_latency -clock [get_name $clock]]
-      if {[regexp -line {^\s*([-0-9.]+)\s+([-0-9.]+) latency$} $text -> early late]} {
-        puts $::out "tree $port [get_name $clock] $derate $early $late"
+  # {port {port clock {clocks whose registers count}}}
+  set related {}
+  foreach clock [all_clocks] {
+    set port [clock_port $clock]
+    if {$port in $::clock_ports} { dict set related $port [get_name $clock] [list [get_name $clock]] }
+  }
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {![dict exists $::env(LT_ALIASES) $name]} continue
+    set port [dict get $::env(LT_ALIASES) $name]
+    if {![dict exists $related $port]} { session_error "$name is written as $port, which is no clock port" }
+    dict for {port_clock clocks} [dict get $related $port] {
+      dict set related $port $port_clock [concat $clocks [list $name]]
+    }
+  }
+  set early {}
+  set late {}
+  foreach pin [all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} continue
+    foreach side {min max} {
+      dict for {key seconds} [::clock_arrival::edges $vertex $edge $side] {
+        # Only the upright edge, as a register of that edge sees the clock
+        if {[lindex $key 2] ne $edge} continue
+        set clock [lindex $key 0]
+        if {$side eq "min" && (![dict exists $early $clock] || $seconds < [dict get $early $clock])} {
+          dict set early $clock $seconds
+        }
+        if {$side eq "max" && (![dict exists $late $clock] || $seconds > [dict get $late $clock])} {
+          dict set late $clock $seconds
+        }
       }
+    }
+  }
+  dict for {port groups} $related {
+    dict for {port_clock clocks} $groups {
+      set mins {}
+      set maxes {}
+      foreach clock $clocks {
+        if {[dict exists $early $clock]} { lappend mins [dict get $early $clock]; lappend maxes [dict get $late $clock] }
+      }
+      if {![llength $mins]} { session_error "no register arrival for the clocks of $port ($clocks)" }
+      puts $::out "tree $port $port_clock $derate [picoseconds [tcl::mathfunc::min {*}$mins]] [picoseconds [tcl::mathfunc::max {*}$maxes]]"
     }
   }
 }

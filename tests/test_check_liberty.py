@@ -262,3 +262,37 @@ def test_inner_clock_compared_with_its_port(tmp_path):
     result = run("arcs", "--top", "blk", "--liberty", *liberty, "--table", *tables, "--clock-alias", "clk_half")
     assert result.returncode != 0
     assert "expected CLOCK=PORT" in result.stdout + result.stderr
+
+
+# A clock generated inside the level and written into the views as its port
+# clock: the worst of the rows that relate to one clock pin must equal the
+# view's arc, and the others must lie within it.
+ALIASED = TABLE.replace(
+    "arc din hold rise nominal 137.90 clk r1/D -\n",
+    "arc din hold rise nominal 137.90 clk r1/D -\n"
+    "arc din hold rise nominal {half_hold} clk_half@inner r3/D -\n")
+
+
+def aliased_arcs(folder, half_hold):
+    liberty = []
+    tables = []
+    arguments = write_case(folder, table=ALIASED.replace("{half_hold}", half_hold))
+    for flag, value in zip(arguments[::2], arguments[1::2]):
+        (liberty if flag == "--liberty" else tables).append(value)
+    return run("arcs", "--top", "blk", "--liberty", *liberty, "--table", *tables,
+               "--clock-alias", "clk_half=clk")
+
+
+def test_aliased_clock_within_the_arc_passes(tmp_path):
+    result = aliased_arcs(tmp_path, "120.00")
+    assert result.returncode == 0, result.stdout
+    assert "within the view's arc, whose worst own row is 137.90" in result.stdout
+
+
+def test_aliased_clock_beyond_the_arc_fails(tmp_path):
+    result = aliased_arcs(tmp_path, "150.00")
+    assert result.returncode == 1, result.stdout
+    failed = [line for line in result.stdout.splitlines() if "FAIL" in line]
+    # The aliased row is now the worst and differs from the view, and the
+    # port clock's own row lies below it, still within the view's arc.
+    assert len(failed) == 3 and all("clk_half@inner" in line for line in failed)

@@ -72,11 +72,10 @@ Open, and weak points that still pass:
 * The top's Liberty views are written in constraints in which the divided
   clocks are left as `clk_core` through their gates, so the chip must apply
   the multicycles of `doc/integration.rst` to the AXI4-Lite and
-  capture-controller ports. Every port is a pin with arcs, but `make
-  check-liberty` finds the arcs of the ports on the divided and scan clocks
-  far from the routed timing (an AXI hold of 418.6 ps in the view against
-  146.1 ps), and the `scan_clk` tree path too; until that is settled those
-  ports are timed on the flat netlist. The partition's views agree.
+  capture-controller ports. `make check-liberty` finds the views of both
+  levels of T11 and P12 equal to the routed timing within its 3 ps
+  tolerance (the top's AXI hold arc 418.60 ps in the view and in the
+  layout).
 
 ## Using the repository
 
