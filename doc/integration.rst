@@ -62,7 +62,7 @@ gets its minimum and maximum insertion delay. Port delays, output loads,
 input drivers, clock uncertainty and the 5% derates are set aside while a
 model is written, so the chip's constraints must add their own uncertainty.
 Note that the setup and hold values carry no OCV: at SS the partition's own
-derated timing is 14 to 21 ps worse on the arcs we compared. The flat timing
+derated timing is 14 to 21 ps worse on the arcs compared. The flat timing
 of the block therefore stays the reference at sign-off.
 
 ASAP7 has a single RC rule set, so one extraction serves all three corners
@@ -326,7 +326,7 @@ Crossing skew
 
 Every path between ``clk_core``, ``clk_half`` and ``clk_qtr`` is timed as a
 synchronous path, so the skew between the launching and the capturing register
-of each crossing matters as much as the skew within a domain. We measure it on
+of each crossing matters as much as the skew within a domain. It is measured on
 the flat layout (both final netlists with their parasitics, the four partition
 copies in place) as the largest difference in clock arrival between the two
 registers of any crossing pair, each arrival taken midway between its early and
