@@ -11,8 +11,12 @@ and behaviours are given in the interface specification, and the floorplan and
 budgets in the plan.
 
 Every figure below names the run that made it, and ``runs/index.rst`` lists
-the runs. Run T11 is the top's last routed layout, built on the partition of
-run P12; run T10 is the one before it, on the partition of run P11. The flat
+the runs. Run C2 is the release run of release 1.0 (``doc/release.rst``):
+``make signoff`` in a fresh clone with an empty build folder, which rebuilt
+both levels byte for byte as runs P12 (the partition) and T11 (the top) of
+the main build folder had built them, so a figure of C2 is also one of P12
+or T11. Run T10 is the top before the divided-clock tree, on the partition
+of run P11, and is named only for comparison. The flat
 clock and crossing figures come from the project's own checks (``make
 checks``) on the final netlists and parasitics of the run named.
 
@@ -107,7 +111,8 @@ read 418.6 ps in the slow view against 146.1 ps, short by exactly the
 latest tree path read 3.3 ns, although no register clock pin of
 ``scan_clk`` or of the clocks generated from it is reached later than
 535.7 ps; where ``report_clock_latency`` found its figure was not traced.
-With both corrected, the same views of run T11 and run P12 pass with no row
+With both corrected, the same views of run T11 and run P12, and those of run
+C2, which are byte-identical to them, pass with no row
 beyond tolerance: ``s_axi_araddr[4]`` hold is 418.60 ps at SS in the view and
 in the layout, the tree paths agree within 0.01 ps, and the ``scan_en``
 setup rows of the ``clk_half`` and ``clk_qtr`` registers (731.96 ps and
@@ -117,11 +122,11 @@ register inside the partitions.
 Outline and pins
 ----------------
 
-The block is a rectangle of 243.216 um by 365.040 um (88,783.6 um2, run T10).
+The block is a rectangle of 243.216 um by 365.040 um (88,783.6 um2, run C2).
 Signals are routed on M1 to M7 and the power mesh takes M8 and M9, so the chip
 cannot route over the block. The pins on the west and east edges are on M4,
 those on the north and south edges on M5. Positions below are those of the
-final DEF of run T10, in um from the south-west corner. Each frame port sits
+final DEF of run C2, in um from the south-west corner. Each frame port sits
 at the latitude of its own partition, port 0 at the north, so the front-end
 and the capture buffer should be placed beside those edges.
 
@@ -240,7 +245,7 @@ The SDC places every port delay on the register nearest the mean arrival of
 its clock, so the port budgets hold when the chip's registers that face the
 block see their clock edge this long after the edge at the block's
 ``clk_core`` pin. Any difference comes out of the outside delay. The figures
-are the mean arrivals of the sign-off run on T10 (functional mode, and
+are the mean arrivals of the sign-off run on C2 (functional mode, and
 ``scan_clk`` in shift).
 
 .. list-table::
@@ -251,24 +256,24 @@ are the mean arrivals of the sign-off run on T10 (functional mode, and
      - TT
      - FF
    * - ``clk_core``
-     - 554.2 ps
-     - 413.2 ps
-     - 334.5 ps
+     - 535.9 ps
+     - 398.5 ps
+     - 321.6 ps
    * - ``clk_half``
-     - 544.8 ps
-     - 397.9 ps
-     - 317.7 ps
+     - 543.3 ps
+     - 402.9 ps
+     - 324.9 ps
    * - ``clk_qtr``
-     - 548.4 ps
-     - 398.9 ps
-     - 316.7 ps
+     - 537.4 ps
+     - 397.3 ps
+     - 319.9 ps
    * - ``scan_clk``
-     - 579.3 ps
-     - 421.9 ps
-     - 333.6 ps
+     - 548.1 ps
+     - 402.7 ps
+     - 320.3 ps
 
 Inside the block the flat insertion from the ``clk_core`` pin to every
-register clock pin, partitions included, measures as follows (run T11). The
+register clock pin, partitions included, measures as follows (run C2). The
 specification allows 600 ps for ``clk_core`` and 715 ps for the divided
 clocks, and 100 ps of skew within each. The ``clk_half`` figures include the
 SRAM clock pins, which set its minimum.
@@ -349,24 +354,24 @@ between ``clk_half`` and ``clk_qtr``, and that pair is reported without one.
      - 39.9 ps
      - 37.4 ps
      - 100 ps
-     - T11
+     - C2
    * - ``clk_core`` and ``clk_qtr``
      - 20
      - 22.9 ps
      - 15.3 ps
      - 100 ps
-     - T11
+     - C2
    * - ``clk_half`` and ``clk_qtr``
      - 6,556
      - 73.1 ps
      - 49.3 ps
      - none
-     - T11
+     - C2
 
-Since run T11 every clock gate of the divided clocks is copied beside its
+Since run T11 (and so in C2) every clock gate of the divided clocks is copied beside its
 registers, so a gate's clock pin arrives one gate delay before them rather
 than at the head of a subtree. In T10 the worst pairs ended at such gates
-(108.6 ps and 133.2 ps at SS). In T11 the worst ``clk_core`` to ``clk_half``
+(108.6 ps and 133.2 ps at SS). In C2 the worst ``clk_core`` to ``clk_half``
 pair at SS joins a partition's ``evt_local[2]`` (510.5 ps) to the collector's
 ``slot_local[2]`` (550.4 ps); at FF it ends at a gate copy that a partition's
 ``evt_valid`` enables. Between ``clk_half`` and ``clk_qtr`` the worst pair
@@ -383,7 +388,7 @@ edge k+47, and the capture buffer samples it at edge k+48. This holds in every
 cycle, whether the word is valid or not, and the capture buffer aligns to it.
 During a core reset, and until the words sampled after it arrive, the tx
 outputs are 0. The bench measured 48 cycles on every word of every run,
-the sustained workload included (sign-off run on T10).
+the sustained workload included (sign-off run on C2).
 
 Resets
 ------
@@ -442,7 +447,7 @@ so a full load takes 1,149 ``scan_clk`` cycles, 5.7 us at 200 MHz.
    * - chains
      - where
      - clock tree in functional mode
-     - flops per chain (run T10)
+     - flops per chain (run C2)
    * - 0 to 23
      - partitions, ``u_portN`` carries 6N to 6N+5 in order
      - ``clk_core``
@@ -463,7 +468,7 @@ so a full load takes 1,149 ``scan_clk`` cycles, 5.7 us at 200 MHz.
 The chains hold 31,977 scan flops, 27,564 of them in the partitions. Each top
 chain keeps to one clock tree, so no shift path crosses between trees and no
 chain needs a lockup latch. The scan shift simulation of the final netlists of
-run P11 and run T10 shifted a pattern through every chain without a miss
+run C2 shifted a pattern through every chain without a miss
 (``make signoff-scan``).
 
 Power
@@ -487,18 +492,18 @@ each partition counted at the power of its own run.
    * - part
      - power
      - run
-   * - four partitions, 6.704 mW each
+   * - four partitions, 6.705 mW each
      - 26.8 mW
-     - P11
+     - C2
    * - 16 SRAMs
      - 64.4 mW
-     - T10
-   * - the top's own cells (clock 2.06 mW, registers 1.86 mW, logic 1.31 mW)
-     - 5.2 mW
-     - T10
+     - C2
+   * - the top's own cells (clock 2.38 mW, registers 1.86 mW, logic 1.33 mW)
+     - 5.6 mW
+     - C2
    * - block
-     - 96.4 mW
-     - T10
+     - 96.8 mW
+     - C2
 
 The SRAM row is an estimate. The sign-off power run counts each SRAM with the
 power of its typical Liberty view (26.4 mW for all 16) plus the power that the
@@ -517,12 +522,12 @@ each 256x128, 38 mW for all 16), so the row errs high.
      - 1.92% (13.4 mV)
      - 2.04% (14.3 mV)
      - 2.6%
-     - T10
+     - C2
    * - inside a partition, from its M5 pins
-     - 0.27% (1.87 mV)
-     - 0.32% (2.26 mV)
+     - 0.26% (1.84 mV)
+     - 0.32% (2.23 mV)
      - 0.4%
-     - P11
+     - C2
 
 The worst top drop is over ``u_gcl_b[3]``, a gate control list bank of port 3
 near the south-east corner. The two levels' worst drops add up to 2.36%
@@ -531,16 +536,16 @@ against the 3% limit.
 Open items and estimates
 ------------------------
 
-Both levels read ``SIGNOFF PASS`` on the main build folder (runs P12 and
-T11), and the project's checks pass on T11; the closure run from a clean
-clone has not yet been made, so the block is not released. The README holds
-the table of targets against measured results. What the chip team should
-know:
+Release 1.0 is run C2. Both levels read ``SIGNOFF PASS`` with the release
+bars (``signoff run --release``), every project check passes on C2, and
+``signoff/pending`` holds no row. The README holds the table of targets
+against measured results and ``doc/release.rst`` the release. What the chip
+team should know:
 
 * Flat hold is met with little margin: +1.6 ps at SS and +4.0 ps at FF in
-  both modes (run T11). Setup is +4.4 ps at SS flat and +5.8 ps in sign-off.
+  both modes (run C2). Setup is +4.4 ps at SS flat and +5.8 ps in sign-off.
 * The ``clk_half`` SRAM clock pins arrive about 80 ps before the latest
-  ``clk_half`` registers at SS (run T11), which is within the skew limit.
+  ``clk_half`` registers at SS (run C2), which is within the skew limit.
 * The SRAM timing views of the kit are typical only. Paths through an SRAM are
   timed at SS and FF on those views with a 10% derate instead of 5%, so every
   timing figure that passes through an SRAM is an estimate, and so are the

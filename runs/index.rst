@@ -261,6 +261,19 @@ includes the four partitions and the 16 SRAMs as blocks.
      - 0
      - 0
      - 59677.3
+   * - C2
+     - both
+     - fa2338a, ``make signoff`` in a fresh clone with an empty build folder,
+       8 threads; release 1.0
+     - both levels to GDS and views, whole sign-off runs (also with
+       ``--release``), every check, hand-off views; byte-identical to P12 and
+       T11 at every stage
+     - +13.2 (partition), +5.8 (top, sign-off)
+     - 0
+     - +8.6 (partition), +7.6 (top, FF, sign-off)
+     - 0
+     - 0
+     - 5467.8 (partition), 59677.3 (top)
 
 The top's routed runs give the flat timing's setup and hold, with both
 netlists and their SPEF, at SS for setup and FF for hold. T4's setup misses
@@ -268,7 +281,9 @@ are the scan output paths, which T5's functional SDC gives 5% outside.
 
 ``signoff.csv`` is written by ``signoff run ... --record``. The partition's
 rows come from run P12 and the top's from run T11, both of which read
-``SIGNOFF PASS``; a whole run compares its main figures with them.
+``SIGNOFF PASS``; a whole run compares its main figures with them. Run C2's
+whole runs passed that comparison on every recorded figure, and its figures
+equal P12's and T11's, so the rows are also C2's.
 
 Records:
 
@@ -295,6 +310,9 @@ Records:
 * ``p12_t11_correlation_clock_tree.rst``: the top built twice at one commit
   (R1), the correlation between the flow's timing and sign-off's, and the
   divided-clock trunk with clock gate copies (P12, T11).
+* ``c2_release.rst``: the release run, ``make signoff`` from a fresh clone
+  (C2), its stage-by-stage comparison with P12 and T11, the release
+  sign-off runs, the hand-off views and the corrected Liberty comparison.
 
 Pictures: ``tsn_port_place.png`` (P3) and ``iris_tsnt_place.png`` (T1),
 made by ``make image``; ``iris_tsnt_units.png``, ``iris_tsnt_clock.png``,

@@ -11,41 +11,44 @@ the shared logic and 16 SRAMs.
 
 ![routed top: the four partitions on the west, the logic strip coloured by unit, the SRAM columns on the east](runs/iris_tsnt_small.png)
 
-Both levels read `SIGNOFF PASS` on the main build folder: the partition in
-run P12 and the top in run T11, built on P12's views. The project's own
-checks pass on T11 too. The closure target is one `make signoff` from a
-fresh clone with an empty build folder that gives this result; that run has
-not been made at this commit, so the design is not yet released. The RTL is
-frozen (see `doc/plan.rst`).
+**Release 1.0** (`doc/release.rst`) is run C2: `make signoff` in a fresh
+clone of commit fa2338a with an empty build folder and 8 threads, which took
+3 h 11 min. Both levels read `SIGNOFF PASS` there, also with the release
+bars (`signoff run --release`), and every project check passes. C2 rebuilt
+every stage of both levels byte for byte as runs P12 (partition) and T11
+(top) of the main build folder had, so its figures are theirs. Nothing is
+open in `signoff/pending`; the weak points below pass but have little
+margin. The commits after fa2338a change only the project's Liberty
+comparison, its tests and the documents, so no stage input changed. The
+RTL is frozen (see `doc/plan.rst`).
 
 ## Targets and results
 
 Figures at the slow corner use 5% derates and the specification's
-uncertainty. The partition figures come from its whole sign-off run on run
-P12; the top figures from run T11, routed with the P12 partition as a
-block, and from the project's checks on it. Runs are listed in
-`runs/index.rst`.
+uncertainty. They come from run C2's whole sign-off runs of both levels and
+from the project's checks on it (equal to those of P12 and T11). Runs are
+listed in `runs/index.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | event rate, sustained minimum frames on four ports | at least 148.8 events/us | 150 events/us | bench `workload` |
 | latency of every word | exactly 48 `clk_core` cycles | 48 minimum, 48 maximum | all 12 bench runs |
-| partition cells | about 25,000, at most 50,000 | 25,276 synthesized, 35,110 placed | P12 |
-| top cells of its own | about 17,000, at most 34,000 | 20,533 synthesized with 4 partitions and 16 SRAMs as instances; 29,640 placed | T11 |
-| setup at SS, 889 ps | no negative slack | partition +13.2 ps (sign-off); top +5.8 ps (sign-off), +4.4 ps in flat timing | P12, T11 |
-| hold at SS and FF | no negative slack | partition +11.5 ps SS, +8.6 ps FF (sign-off); top +20.6 ps SS, +7.6 ps FF, in shift +12.9 ps SS and +7.6 ps FF (sign-off); flat +1.6 ps SS, +4.0 ps FF in both modes | P12, T11 |
-| insertion delay | 600 ps `clk_core`, 715 ps divided, pin to leaves | flat, at SS: `clk_core` 565.2 ps, `clk_half` 559.1 ps, `clk_qtr` 561.1 ps | T11 |
-| skew | 100 ps in a domain and at crossings with `clk_core` | flat, at SS: `clk_core` 74.0 ps, `clk_half` 80.1 ps, `clk_qtr` 44.4 ps; crossings `clk_core` to `clk_half` 39.9 ps, to `clk_qtr` 22.9 ps (`clk_half` to `clk_qtr` 73.1 ps, reported) | T11 |
-| SLVT share | at most 32% of cells | 1.30% of the flat design's cells | T11 |
-| partition utilization | 58% | 56.35% (sign-off) | P12 |
-| channels between partitions | at most 12 um | 10.26 um; the `rx` buffer channel on the west edge is 8.208 um | T11 |
-| die area | partition at most 10,216 um2, top at most 88,784 um2 | 10,215.3 um2 and 88,783.6 um2 | P12, T11 |
-| routing layers | M1 to M5 partition, M1 to M7 top | partition signals on M2 to M5; top signals on M2 to M7 | P12, T11 |
-| static IR drop | 0.4% partition, 2.6% top | partition 0.32%; top 2.04% with the bumps as sources | P12, T11 |
-| DRC and LVS | clean | no router violation; no DRC violation beyond a stock block's in the windows drawn; LVS traced with the SRAMs as black boxes | P12, T11 |
-| mutants caught | 26 of 30 and 14 of 20 | partition 26 of 30 and 18 of 20; top 29 of 30 and 19 of 20 | P12, T11 |
-| coverage | 90% of lines and branches | partition 99.1% of lines, 98.2% of branches; top 99.5% of lines, 98.6% of branches | P12, T11 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (27 checks pass); top SIGNOFF PASS (31 checks pass) | P12, T11 |
+| partition cells | about 25,000, at most 50,000 | 25,276 synthesized, 35,110 placed | C2 |
+| top cells of its own | about 17,000, at most 34,000 | 20,533 synthesized with 4 partitions and 16 SRAMs as instances; 29,640 placed | C2 |
+| setup at SS, 889 ps | no negative slack | partition +13.2 ps (sign-off); top +5.8 ps (sign-off), +4.4 ps in flat timing | C2 |
+| hold at SS and FF | no negative slack | partition +11.5 ps SS, +8.6 ps FF (sign-off); top +20.6 ps SS, +7.6 ps FF, in shift +12.9 ps SS and +7.6 ps FF (sign-off); flat +1.6 ps SS, +4.0 ps FF in both modes | C2 |
+| insertion delay | 600 ps `clk_core`, 715 ps divided, pin to leaves | flat, at SS: `clk_core` 565.2 ps, `clk_half` 559.1 ps, `clk_qtr` 561.1 ps | C2 |
+| skew | 100 ps in a domain and at crossings with `clk_core` | flat, at SS: `clk_core` 74.0 ps, `clk_half` 80.1 ps, `clk_qtr` 44.4 ps; crossings `clk_core` to `clk_half` 39.9 ps, to `clk_qtr` 22.9 ps (`clk_half` to `clk_qtr` 73.1 ps, reported) | C2 |
+| SLVT share | at most 32% of cells | 1.30% of the flat design's cells | C2 |
+| partition utilization | 58% | 56.35% (sign-off) | C2 |
+| channels between partitions | at most 12 um | 10.26 um; the `rx` buffer channel on the west edge is 8.208 um | C2 |
+| die area | partition at most 10,216 um2, top at most 88,784 um2 | 10,215.3 um2 and 88,783.6 um2 | C2 |
+| routing layers | M1 to M5 partition, M1 to M7 top | partition signals on M2 to M5; top signals on M2 to M7 | C2 |
+| static IR drop | 0.4% partition, 2.6% top | partition 0.32%; top 2.04% with the bumps as sources | C2 |
+| DRC and LVS | clean | no router violation; no DRC violation beyond a stock block's in the windows drawn; LVS traced with the SRAMs as black boxes | C2 |
+| mutants caught | 26 of 30 and 14 of 20 | partition 26 of 30 and 18 of 20; top 29 of 30 and 19 of 20 | C2 |
+| coverage | 90% of lines and branches | partition 99.1% of lines, 98.2% of branches; top 99.5% of lines, 98.6% of branches | C2 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (27 checks pass); top SIGNOFF PASS (30 checks pass; `lock` had no locked copy beside the clone to compare with, and passes in the main checkout); both also with `--release` | C2 |
 
 What changed to get here is in `runs/p12_t11_correlation_clock_tree.rst`.
 The flow's own timing did not see the gated registers in the shift mode,
@@ -57,25 +60,27 @@ sign-off's. The divided clocks have a tree of their own: clock gates copied
 beside their registers, a trunk with a tap per port band, and the tree
 builder within each band.
 
-Open, and weak points that still pass:
+Nothing is open at sign-off. Weak points that still pass, and what was not
+run:
 
-* The closure run from a clean clone (`make signoff`) has not been made at
-  this commit. Run R1 built the top twice at an earlier commit and got the
-  same databases, netlists, DEF files and views stage by stage.
 * The SRAM branch of `clk_half` is balanced on estimated wires only; it
   came out 33 ps early once routed, and it now sets both the `clk_half`
   skew (80.1 ps) and the top's worst setup path before the SLVT swap.
 * The trim stage still copies clock drivers for register clock pins over
-  55 ps at SS (10 copies in T11), several of them gate copies.
+  55 ps at SS (10 copies in C2), several of them gate copies.
 * Flat hold at SS is +1.6 ps, less than the 4 to 6 ps that a block alone
   can read better than flat.
+* The SRAM views are typical only, so SS and FF figures through an SRAM,
+  the SRAM power and the IR drop that rests on it are estimates; sign-off's
+  power adds each SRAM view's power to the specification's, about 26 mW
+  high. Dynamic IR drop, electromigration, a capture-mode timing and test
+  pattern generation were not run.
 * The top's Liberty views are written in constraints in which the divided
   clocks are left as `clk_core` through their gates, so the chip must apply
   the multicycles of `doc/integration.rst` to the AXI4-Lite and
   capture-controller ports. `make check-liberty` finds the views of both
-  levels of T11 and P12 equal to the routed timing within its 3 ps
-  tolerance (the top's AXI hold arc 418.60 ps in the view and in the
-  layout).
+  levels of C2 equal to the routed timing within its 3 ps tolerance (the
+  top's AXI hold arc 418.60 ps in the view and in the layout).
 
 ## Using the repository
 
@@ -99,9 +104,9 @@ simulation through every chain of both final netlists and the four-state
 reset simulation. A stage is rebuilt when the content of its inputs or
 settings changes, and a stage whose inputs changed while it ran fails
 instead of being marked done. At a fixed thread count the stages repeat
-exactly (run R1); GDS files are written without time stamps, while a SPEF
-keeps its date line. Run C1 ran the target in one piece at an older commit
-in 2 h 25 min at 8 threads.
+exactly (runs R1 and C2); GDS files are written without time stamps, while
+a SPEF keeps its date line. Run C2 ran the target in one piece in a fresh
+clone in 3 h 11 min at 8 threads on 15 cores.
 
 Other targets: `make STAGE LEVEL=tsn_port|iris_tsnt`, where the stages are
 `synth floorplan pins pdn scan gplace place cts route eco fill final abstract`
@@ -142,7 +147,7 @@ copied).
 
 | folder | contents |
 |---|---|
-| `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the review table and integration notes |
+| `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the review table, the integration notes (`integration.rst`) and the release (`release.rst`) |
 | `rtl/` | SystemVerilog, one module per file; `tsn_port.f` and `iris_tsnt.f` list them |
 | `tb/` | the self-checking testbench and the four-state reset bench |
 | `model/` | the reference model and the generator of `tests/cases/` |
