@@ -46,7 +46,8 @@ in the main checkout it passes on both levels.
      - 2.04%
 
 The recorded figures are in ``runs/signoff.csv``; every one of them was
-compared with C2's by sign-off's ``record`` check and passed. The
+compared with C2's by sign-off's ``record`` check and passed, and a
+``--record`` run of each level on C2 rewrote the file unchanged. The
 project's own checks of C2 (``make checks``, the scan shift simulation of
 both final netlists and the four-state reset simulation) all passed: flat timing, clock insertion, skew and crossing skew, SLVT share (1.30%), utilization and channel width, scan shift through all 32 chains, and the reset simulation in every order of release.
 

@@ -95,7 +95,18 @@ combined with ``--record``)::
     SIGNOFF PASS iris_tsnt: 30 passed; not applicable: lock, frozen, antenna, faults
 
 Both reports carry ``"release": true`` and no check left out, and every
-figure equals that of the run's own sign-off. The goals passed (1 of 1 at
+figure equals that of the run's own sign-off.
+
+A whole run of each level with ``--record`` followed (partition, then top,
+each into a folder of its own)::
+
+    SIGNOFF PASS tsn_port: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS iris_tsnt: 29 passed; not applicable: lock, frozen, antenna, faults, record
+
+They rewrote ``runs/signoff.csv`` byte for byte as it was, so its rows are
+C2's. At fbdc683, the commit that added this record, ``make handoff-keys
+LEVEL=iris_tsnt`` in the clone again found every stage of both levels
+current. The goals passed (1 of 1 at
 the partition, 4 of 4 at the top), among them ``die_area_um2``.
 
 Hand-off views

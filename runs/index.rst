@@ -282,8 +282,9 @@ are the scan output paths, which T5's functional SDC gives 5% outside.
 ``signoff.csv`` is written by ``signoff run ... --record``. The partition's
 rows come from run P12 and the top's from run T11, both of which read
 ``SIGNOFF PASS``; a whole run compares its main figures with them. Run C2's
-whole runs passed that comparison on every recorded figure, and its figures
-equal P12's and T11's, so the rows are also C2's.
+whole runs passed that comparison on every recorded figure, and a
+``--record`` run of each level on C2 rewrote the file unchanged, so the rows
+are also C2's.
 
 Records:
 
