@@ -26,12 +26,12 @@ REPORTED_PAIRS   := clk_half:clk_qtr
 CROSSING_TARGET  := 550
 CROSSING_WINDOW  := 40
 
-.PHONY: checks flat-timing clock-report slvt-share utilization
+.PHONY: checks flat-timing clock-report slvt-share utilization view-ratio
 
 # The checks read the top's settings (its macros and partition views), so
 # they always run as LEVEL=iris_tsnt.
 ifneq ($(LEVEL),$(CHECK_TOP))
-checks flat-timing clock-report slvt-share utilization:
+checks flat-timing clock-report slvt-share utilization view-ratio:
 	@$(SUBMAKE) --no-print-directory $@ LEVEL=$(CHECK_TOP)
 else
 
@@ -41,7 +41,7 @@ $(CHECKS_DIR):
 # Every check runs, and the target fails if any of them did.
 checks:
 	@failed=""; \
-	for target in flat-timing clock-report slvt-share utilization; do \
+	for target in flat-timing clock-report slvt-share utilization view-ratio; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed checks:$$failed"; exit 1; fi
@@ -70,6 +70,17 @@ clock-report: | $(CHECKS_DIR)
 slvt-share: | $(CHECKS_DIR)
 	$(PYTHON) scripts/slvt_share.py $(CHECK_TOP_DIR)/final.v $(CHECK_PART_DIR)/final.v \
 	  --top $(CHECK_TOP) --macro $(MACROS) --limit $(SLVT_LIMIT) | tee $(CHECKS_DIR)/slvt_share.log
+
+# The top's early derate on its partitions against the routed partition's
+# shortest and longest paths to each output, at SS and FF
+VIEW_RATIO_SDC := $(shell sed -n 's/^SDC_FLOW *= *//p' flow/$(CHECK_PARTITION).mk)
+view-ratio: $(SLOW_LIBS) $(FAST_LIBS) | $(CHECKS_DIR)
+	VR_CORNER=slow VR_LIBS="$(SLOW_LIBS)" VR_ODB=$(CHECK_PART_DIR)/final.odb VR_SPEF=$(CHECK_PART_DIR)/final.spef \
+	  VR_SDC=$(VIEW_RATIO_SDC) VR_OUT=$(CHECKS_DIR)/view_ratio_slow.txt $(OPENROAD) scripts/view_ratio.tcl
+	VR_CORNER=fast VR_LIBS="$(FAST_LIBS)" VR_ODB=$(CHECK_PART_DIR)/final.odb VR_SPEF=$(CHECK_PART_DIR)/final.spef \
+	  VR_SDC=$(VIEW_RATIO_SDC) VR_OUT=$(CHECKS_DIR)/view_ratio_fast.txt $(OPENROAD) scripts/view_ratio.tcl
+	$(PYTHON) scripts/view_ratio.py --ratio slow=$(CHECKS_DIR)/view_ratio_slow.txt --ratio fast=$(CHECKS_DIR)/view_ratio_fast.txt \
+	  --sdc $(SDC_FLOW) --partition $(CHECK_PARTITION) | tee $(CHECKS_DIR)/view_ratio.log
 
 utilization: | $(CHECKS_DIR)
 	$(PYTHON) scripts/utilization.py --def $(CHECK_PART_DIR)/final.def --top-def $(CHECK_TOP_DIR)/final.def \

@@ -167,12 +167,16 @@ EXTRA_INPUTS_eco      = flow/timing.tcl $(PARTITION_INSERTION)
 # judges it against 60 ps, so the stage works at SS to 55 ps. Hold keeps
 # 10 ps, as in the ECO: with 5 ps, run T7 left 2.6 ps at FF in the flow's
 # timing and -2.0 ps in sign-off's shift mode.
+# Setup keeps 10 ps: with 5 ps the top closed at +5.8 ps in run C2 and at
+# +4.2 ps in run C3, a build of the same commit on a second machine, whose
+# detailed routes differ (doc/release.rst), so 5 ps left no room for the
+# spread between builds.
 SCRIPT_trim           = route_trim
 TRIM_PASSES           = extract slow fast shift
 VIEW_CORNERS_trim     = $(TRIM_PASSES)
 TRIM_CLOCK_SLEW       = 55
 TRIM_SLEW_MARGIN      = 10
-TRIM_SETUP_MARGIN     = 5
+TRIM_SETUP_MARGIN     = 10
 TRIM_HOLD_MARGIN      = 10
 STAGE_VARIABLES_trim  = TRIM_PASSES TRIM_CLOCK_SLEW TRIM_SLEW_MARGIN TRIM_SETUP_MARGIN TRIM_HOLD_MARGIN TRIM_SHIFT_SDC SHIFT_FAST_LIBS RCX_RULES \
   MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT

@@ -74,6 +74,17 @@ output_pct = [0, 5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# A scan input reaches only scan-flop SI pins, which with scan_en held at 0
+# in functional mode do not sample it, so it keeps 5% of the clk_core cycle
+# outside as a scan output does.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0, 5]
+output_pct = [0, 5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[timing.port]]
 name = ["tod_ns*", "half_phase", "qtr_phase", "clk_core", "scan_clk", "rst_*", "scan_*"]
 modes = ["func"]
