@@ -40,9 +40,12 @@ proc slvt_twin {master} {
   return $twin
 }
 
+# A level may ask for setup slack to keep (FINAL_SETUP_MARGIN, in ps): the
+# swaps then take every path under it, not only the failing ones.
+set margin [expr {[info exists ::env(FINAL_SETUP_MARGIN)] ? $::env(FINAL_SETUP_MARGIN) : 0}]
 set swapped {}
 for {set round 1} {$round <= 10} {incr round} {
-  set paths [find_timing_paths -path_delay max -group_path_count 200 -sort_by_slack -corner slow -slack_max 0]
+  set paths [find_timing_paths -path_delay max -group_path_count 200 -sort_by_slack -corner slow -slack_max $margin]
   if {![llength $paths]} break
   set count 0
   foreach path $paths {
@@ -58,7 +61,7 @@ for {set round 1} {$round <= 10} {incr round} {
       incr count
     }
   }
-  puts [format "round %d: %d failing paths, %d cells swapped to SLVT" $round [llength $paths] $count]
+  puts [format "round %d: %d paths under %s ps, %d cells swapped to SLVT" $round [llength $paths] $margin $count]
   if {!$count} break
 }
 # Slew misses: the driver of each pin over its limit becomes SLVT

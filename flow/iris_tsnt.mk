@@ -194,8 +194,12 @@ EXTRA_INPUTS_fill     = flow/timing.tcl flow/stream_gds.py $(BLOCK_GDS)
 # Final ECO
 # Setup misses left after extraction are mended by SLVT swaps in place. Hold
 # at FF is judged one corner at a time by sign-off and the flat timing.
+# The swaps take every path under 10 ps: swapping only failing paths left
+# +5.8 ps in run C2 and +4.2 ps in run C3, the same commit on a second
+# machine, so the margin was whatever the last swap happened to give.
 SCRIPT_final          = eco
-STAGE_VARIABLES_final = KLAYOUT_TECH GDS_LIBRARIES BLOCK_GDS
+FINAL_SETUP_MARGIN    = 10
+STAGE_VARIABLES_final = KLAYOUT_TECH GDS_LIBRARIES BLOCK_GDS FINAL_SETUP_MARGIN
 EXTRA_INPUTS_final    = flow/timing.tcl flow/stream_gds.py $(BLOCK_GDS)
 
 # Hand-off views
