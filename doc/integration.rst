@@ -11,11 +11,12 @@ and behaviours are given in the interface specification, and the floorplan and
 budgets in the plan.
 
 Every figure below names the run that made it, and ``runs/index.rst`` lists
-the runs. Run C2 is the release run of release 1.0 (``doc/release.rst``):
-``make signoff`` in a fresh clone with an empty build folder, which rebuilt
-both levels byte for byte as runs P12 (the partition) and T11 (the top) of
-the main build folder had built them, so a figure of C2 is also one of P12
-or T11. Run T10 is the top before the divided-clock tree, on the partition
+the runs. Run C4 is the release run of release 1.0.1 (``doc/release.rst``):
+``make signoff`` in a fresh clone with an empty build folder. It rebuilt the
+partition byte for byte as runs P12 and C2 (release 1.0) had, so a
+partition figure of C4 is also one of P12 and C2; the top changed in
+release 1.0.1. Runs C2 and T11 are release 1.0's top, named where an
+earlier finding rests on them. Run T10 is the top before the divided-clock tree, on the partition
 of run P11, and is named only for comparison. The flat
 clock and crossing figures come from the project's own checks (``make
 checks``) on the final netlists and parasitics of the run named.
@@ -68,6 +69,24 @@ model is written, so the chip's constraints must add their own uncertainty.
 Note that the setup and hold values carry no OCV: at SS the partition's own
 derated timing is 14 to 21 ps worse on the arcs compared. The flat timing
 of the block therefore stays the reference at sign-off.
+
+A clock-to-output table is the nominal delay of the longest path to its
+output; the model has no separate table for the shortest. Whoever times the
+views for hold must therefore take the shortest path from the early derate.
+On the routed partition (``make view-ratio``, from run P12, which C2 and C4
+share) the nominal shortest path to an output is at least 0.907 of the
+longest at SS and 0.934 at FF (means 0.931 and 0.952), so the top sets an
+early cell derate of 0.86 on its four partitions, 0.95 times the smaller
+ratio, in every mode (``constraints/iris_tsnt.sdc``). With 0.95 instead,
+the top read the ``evt_ts`` outputs up to about 20 ps later than the flat
+netlist, and its hold repair left the flat hold at +1.6 ps at SS (runs C2
+and C3). The top's own views are written the same way, so their
+clock-to-output arcs are also the longest paths. Their ratio was not
+measured: ``scripts/view_ratio.tcl`` needs output delays, which the views'
+constraints do not set, and the paths through the partitions would read
+the partitions' single arcs. The chip should time the top's outputs for
+hold with an early derate below 0.95 of its own, the partition's 0.86
+being the only measured figure.
 
 ASAP7 has a single RC rule set, so one extraction serves all three corners
 and is handed off once. The SRAMs have a typical view only, so every SS or FF
@@ -122,11 +141,11 @@ register inside the partitions.
 Outline and pins
 ----------------
 
-The block is a rectangle of 243.216 um by 365.040 um (88,783.6 um2, run C2).
+The block is a rectangle of 243.216 um by 365.040 um (88,783.6 um2, run C4).
 Signals are routed on M1 to M7 and the power mesh takes M8 and M9, so the chip
 cannot route over the block. The pins on the west and east edges are on M4,
 those on the north and south edges on M5. Positions below are those of the
-final DEF of run C2, in um from the south-west corner. Each frame port sits
+final DEF of run C4 (the pins stage of C2 placed them alike), in um from the south-west corner. Each frame port sits
 at the latitude of its own partition, port 0 at the north, so the front-end
 and the capture buffer should be placed beside those edges.
 
@@ -245,7 +264,7 @@ The SDC places every port delay on the register nearest the mean arrival of
 its clock, so the port budgets hold when the chip's registers that face the
 block see their clock edge this long after the edge at the block's
 ``clk_core`` pin. Any difference comes out of the outside delay. The figures
-are the mean arrivals of the sign-off run on C2 (functional mode, and
+are the mean arrivals of the sign-off run on C4 (functional mode, and
 ``scan_clk`` in shift).
 
 .. list-table::
@@ -256,24 +275,24 @@ are the mean arrivals of the sign-off run on C2 (functional mode, and
      - TT
      - FF
    * - ``clk_core``
-     - 535.9 ps
-     - 398.5 ps
-     - 321.6 ps
+     - 535.4 ps
+     - 399.3 ps
+     - 322.6 ps
    * - ``clk_half``
-     - 543.3 ps
-     - 402.9 ps
-     - 324.9 ps
+     - 536.3 ps
+     - 396.7 ps
+     - 319.0 ps
    * - ``clk_qtr``
-     - 537.4 ps
-     - 397.3 ps
-     - 319.9 ps
+     - 539.5 ps
+     - 398.3 ps
+     - 320.0 ps
    * - ``scan_clk``
-     - 548.1 ps
-     - 402.7 ps
-     - 320.3 ps
+     - 549.0 ps
+     - 401.5 ps
+     - 318.2 ps
 
 Inside the block the flat insertion from the ``clk_core`` pin to every
-register clock pin, partitions included, measures as follows (run C2). The
+register clock pin, partitions included, measures as follows (run C4). The
 specification allows 600 ps for ``clk_core`` and 715 ps for the divided
 clocks, and 100 ps of skew within each. The ``clk_half`` figures include the
 SRAM clock pins, which set its minimum.
@@ -289,22 +308,22 @@ SRAM clock pins, which set its minimum.
      - skew at FF
    * - ``clk_core``
      - 28,358
-     - 491.1, 529.9, 565.2 ps
-     - 74.0 ps
-     - 303.2, 329.3, 350.8 ps
-     - 47.6 ps
+     - 490.9, 528.0, 565.7 ps
+     - 74.8 ps
+     - 304.1, 328.7, 347.2 ps
+     - 43.1 ps
    * - ``clk_half``
      - 2,349
-     - 479.0, 543.0, 559.1 ps
-     - 80.1 ps
-     - 287.9, 324.8, 338.8 ps
-     - 51.0 ps
+     - 475.2, 536.0, 555.6 ps
+     - 80.4 ps
+     - 287.4, 318.9, 332.3 ps
+     - 45.0 ps
    * - ``clk_qtr``
      - 1,308
-     - 516.7, 537.4, 561.1 ps
-     - 44.4 ps
-     - 304.9, 319.9, 343.1 ps
-     - 38.3 ps
+     - 521.3, 539.5, 562.0 ps
+     - 40.8 ps
+     - 307.1, 320.0, 341.6 ps
+     - 34.6 ps
 
 Divided clock phase
 ~~~~~~~~~~~~~~~~~~~
@@ -351,32 +370,32 @@ between ``clk_half`` and ``clk_qtr``, and that pair is reported without one.
      - run
    * - ``clk_core`` and ``clk_half``
      - 1,157
-     - 39.9 ps
-     - 37.4 ps
+     - 32.8 ps
+     - 33.4 ps
      - 100 ps
-     - C2
+     - C4
    * - ``clk_core`` and ``clk_qtr``
      - 20
-     - 22.9 ps
-     - 15.3 ps
+     - 22.0 ps
+     - 17.7 ps
      - 100 ps
-     - C2
+     - C4
    * - ``clk_half`` and ``clk_qtr``
      - 6,556
-     - 73.1 ps
-     - 49.3 ps
+     - 57.0 ps
+     - 37.6 ps
      - none
-     - C2
+     - C4
 
-Since run T11 (and so in C2) every clock gate of the divided clocks is copied beside its
+Since run T11 every clock gate of the divided clocks is copied beside its
 registers, so a gate's clock pin arrives one gate delay before them rather
 than at the head of a subtree. In T10 the worst pairs ended at such gates
-(108.6 ps and 133.2 ps at SS). In C2 the worst ``clk_core`` to ``clk_half``
-pair at SS joins a partition's ``evt_local[2]`` (510.5 ps) to the collector's
-``slot_local[2]`` (550.4 ps); at FF it ends at a gate copy that a partition's
-``evt_valid`` enables. Between ``clk_half`` and ``clk_qtr`` the worst pair
-ends at a copy of the shaper gate that the engine's ``result_valid``
-enables (556.6 ps against 483.5 ps at SS). No ``clk_core`` register launches
+(108.6 ps and 133.2 ps at SS). In C4 the worst ``clk_core`` to ``clk_half``
+pair at SS joins a GCL streamer's ``rsp_gates[7]`` (``clk_half``, 531.7 ps)
+to its port link's ``gcl_rsp_gates[7]`` (``clk_core``, 564.5 ps); at FF it
+ends at a gate copy that a partition's ``evt_valid`` enables. Between
+``clk_half`` and ``clk_qtr`` the worst pair ends at a copy of a gate that
+the engine's ``result_valid`` enables (545.3 ps against 488.4 ps at SS). No ``clk_core`` register launches
 a path to ``clk_qtr``, so that row comes from the 20 paths from ``clk_qtr``
 registers back into the top's ``clk_core`` port links.
 
@@ -388,7 +407,7 @@ edge k+47, and the capture buffer samples it at edge k+48. This holds in every
 cycle, whether the word is valid or not, and the capture buffer aligns to it.
 During a core reset, and until the words sampled after it arrive, the tx
 outputs are 0. The bench measured 48 cycles on every word of every run,
-the sustained workload included (sign-off run on C2).
+the sustained workload included (sign-off run on C4).
 
 Resets
 ------
@@ -447,7 +466,7 @@ so a full load takes 1,149 ``scan_clk`` cycles, 5.7 us at 200 MHz.
    * - chains
      - where
      - clock tree in functional mode
-     - flops per chain (run C2)
+     - flops per chain (run C4)
    * - 0 to 23
      - partitions, ``u_portN`` carries 6N to 6N+5 in order
      - ``clk_core``
@@ -468,7 +487,7 @@ so a full load takes 1,149 ``scan_clk`` cycles, 5.7 us at 200 MHz.
 The chains hold 31,977 scan flops, 27,564 of them in the partitions. Each top
 chain keeps to one clock tree, so no shift path crosses between trees and no
 chain needs a lockup latch. The scan shift simulation of the final netlists of
-run C2 shifted a pattern through every chain without a miss
+run C4 shifted a pattern through every chain without a miss
 (``make signoff-scan``).
 
 Power
@@ -494,16 +513,16 @@ each partition counted at the power of its own run.
      - run
    * - four partitions, 6.705 mW each
      - 26.8 mW
-     - C2
+     - C4
    * - 16 SRAMs
      - 64.4 mW
-     - C2
-   * - the top's own cells (clock 2.38 mW, registers 1.86 mW, logic 1.33 mW)
+     - C4
+   * - the top's own cells (clock 2.38 mW, registers 1.86 mW, logic 1.32 mW)
      - 5.6 mW
-     - C2
+     - C4
    * - block
-     - 96.8 mW
-     - C2
+     - 96.7 mW
+     - C4
 
 The SRAM row is an estimate. The sign-off power run counts each SRAM with the
 power of its typical Liberty view (26.4 mW for all 16) plus the power that the
@@ -522,12 +541,12 @@ each 256x128, 38 mW for all 16), so the row errs high.
      - 1.92% (13.4 mV)
      - 2.04% (14.3 mV)
      - 2.6%
-     - C2
+     - C4
    * - inside a partition, from its M5 pins
      - 0.26% (1.84 mV)
      - 0.32% (2.23 mV)
      - 0.4%
-     - C2
+     - C4
 
 The worst top drop is over ``u_gcl_b[3]``, a gate control list bank of port 3
 near the south-east corner. The two levels' worst drops add up to 2.36%
@@ -536,16 +555,20 @@ against the 3% limit.
 Open items and estimates
 ------------------------
 
-Release 1.0 is run C2. Both levels read ``SIGNOFF PASS`` with the release
-bars (``signoff run --release``), every project check passes on C2, and
+Release 1.0.1 is run C4. Both levels read ``SIGNOFF PASS`` with the release
+bars (``signoff run --release``), every project check passes on C4, and
 ``signoff/pending`` holds no row. The README holds the table of targets
 against measured results and ``doc/release.rst`` the release. What the chip
 team should know:
 
-* Flat hold is met with little margin: +1.6 ps at SS and +4.0 ps at FF in
-  both modes (run C2). Setup is +4.4 ps at SS flat and +5.8 ps in sign-off.
+* Flat setup is +13.2 ps at SS and flat hold +8.8 ps at FF, both on paths
+  inside a partition; the top's own paths keep at least 10 ps in sign-off
+  (run C4). The top's figures are one build's: a second build of the same
+  inputs on the same machine (run T12) read +23.1 ps of setup in sign-off
+  and +4.0 ps of flat functional hold at SS, against C4's +13.4 ps and
+  +29.6 ps (``runs/c3_second_machine.rst``).
 * The ``clk_half`` SRAM clock pins arrive about 80 ps before the latest
-  ``clk_half`` registers at SS (run C2), which is within the skew limit.
+  ``clk_half`` registers at SS (run C4), which is within the skew limit.
 * The SRAM timing views of the kit are typical only. Paths through an SRAM are
   timed at SS and FF on those views with a 10% derate instead of 5%, so every
   timing figure that passes through an SRAM is an estimate, and so are the

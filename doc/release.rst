@@ -1,5 +1,170 @@
-Iris-TSNT release 1.0
-=====================
+Iris-TSNT releases
+==================
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is the block as run C4 built it: ``make signoff`` in a fresh
+clone of commit 12264d9 with an empty build folder and the pinned thread
+count of 8, started at 19:48:34 UTC on 2026-12-26, which took 2 h 54 min.
+The RTL is unchanged from release 1.0; the partition is too, byte for byte.
+
+Why
+~~~
+
+Run C3 built release 1.0 (commit 6e98b72) the same way on a second machine
+of the same kind. Its partition repeated C2 in every sign-off figure, but
+its top parted from C2 after global routing, and its flat timing failed:
+-1.1 ps of setup at SS in the functional mode, from ``scan_in[5]`` to a flop
+in ``u_port0``, where C2 had read +4.4 ps. Release 1.0's flat margins (+4.4
+ps of setup, +1.6 ps of hold at SS) were smaller than the spread between two
+builds of one commit. ``runs/c3_second_machine.rst`` holds C3's figures,
+where the two builds part, and the repeat runs made here to find the cause.
+
+The cause of the spread was not found in the project's files: the
+environment, the checkout path and the load change neither the route stage
+nor the extraction here (runs R2 to R4). It lies in the tools: on this
+machine too the top's clock tree stage gave two results from equal inputs
+(runs T12 against C4 and R5, which first differ in the number of cells that
+``optimize_mirroring`` mirrored), and on the second machine the first
+detailed routes differed. No setting was found that could be shown to
+remove it. Release 1.0.1 makes the result robust instead.
+
+What changed
+~~~~~~~~~~~~
+
+* Functional-mode scan inputs keep 5% of the ``clk_core`` cycle outside,
+  not 40% (``constraints/iris_tsnt_func.sdc``, ``signoff/iris_tsnt.toml``).
+  A scan input reaches only scan-flop SI pins, which do not sample it with
+  ``scan_en`` held at 0. The flow times scan inputs on ``scan_clk`` only, so
+  no stage ever repaired the functional-mode path that failed in C3; its
+  slack was whatever the layout gave. This is a budget with its reason, as
+  the scan outputs already had, not a timing exception.
+* The top's early cell derate on its four partitions is 0.86
+  (``constraints/iris_tsnt.sdc``). A partition's timing view holds one
+  clock-to-output arc per output, from the nominal longest path; the top
+  took 0.95 of it for hold, but the shortest path is down to 0.907 of the
+  longest at SS and 0.934 at FF. The flat hold of +1.6 ps at SS in C2 and C3
+  was on such paths (``evt_ts`` into the collector), which the top read up
+  to about 20 ps later than the flat netlist. 0.86 is 0.95 times the smaller
+  ratio; ``make view-ratio`` (part of ``make checks``) measures the ratios
+  on the routed partition and fails if the derate does not cover them.
+* The top's trim stage keeps 10 ps of setup instead of 5
+  (``TRIM_SETUP_MARGIN``), and the final SLVT swap takes every path under
+  10 ps instead of only the failing ones (``FINAL_SETUP_MARGIN``, read by
+  ``flow/eco.tcl``; the partition keeps 0, so its layout is unchanged). In
+  C2 and C3 the final swap left +5.8 and +4.2 ps, whatever the last swap
+  happened to give.
+
+Verdicts
+~~~~~~~~
+
+``make signoff`` in C4's clone, with the locked limits beside it, ran
+every step and exited 0 (``runs/c4_release.rst`` holds the tool's lines).
+``signoff run --release`` on both levels followed in the same clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - checks
+     - setup (SS)
+     - hold (SS, FF)
+     - IR drop
+   * - ``tsn_port``
+     - SIGNOFF PASS
+     - 28 passed
+     - +13.2 ps
+     - +11.5 ps, +8.6 ps
+     - 0.32%
+   * - ``iris_tsnt``
+     - SIGNOFF PASS
+     - 31 passed
+     - +13.4 ps (flat +13.2 ps, inside a partition)
+     - +20.8 ps, +10.1 ps (flat +29.6 ps, +8.8 ps; in shift +10.6 ps,
+       +8.8 ps)
+     - 2.04%
+
+The project's own checks of C4 all passed: flat timing in both modes at SS
+and FF, clock insertion, skew and crossing skew, SLVT share (1.31%),
+utilization and channel width, the new ``make view-ratio``, scan shift
+through all 32 chains of both final netlists, and the four-state reset
+simulation in every order of release. The partition's sign-off figures are
+those of release 1.0; its stage databases, netlist, GDS and views are
+byte-identical to C2's and P12's.
+
+Repeatability
+~~~~~~~~~~~~~
+
+The partition repeats: run C3 on a second machine matched C2 in every
+sign-off figure, and C4 rebuilt it byte for byte. The top does not repeat
+exactly. C3 parted from C2 after global routing on a second machine, and on
+this machine runs T12 (main build folder) and C4 (release clone), built from
+equal stage inputs, parted at the clock tree stage. Both passed every check;
+their top figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T12
+     - C4
+   * - top setup at SS, sign-off
+     - +23.1 ps
+     - +13.4 ps
+   * - top hold at FF, sign-off
+     - +10.0 ps
+     - +10.1 ps
+   * - flat functional hold at SS
+     - +4.0 ps (``scan_in[28]`` to a scan flop's SI pin)
+     - +29.6 ps
+   * - flat hold in shift at SS
+     - +7.8 ps
+     - +10.6 ps
+   * - ``clk_half`` skew at SS
+     - 66.2 ps
+     - 80.4 ps
+
+Release 1.0.1 was built on this machine only; no build of it was made on a
+second machine. The README states which results were repeated.
+
+Views
+~~~~~
+
+``make handoff`` in C4's clone found every stage key of both levels
+current, collected the hand-off views into ``build/handoff/tsn_port`` and
+``build/handoff/iris_tsnt``, and passed the pin check on all six Liberty
+views and the comparison of each view with its level's routed timing (no
+row beyond the 3 ps tolerance at SS, TT or FF on either level). The
+partition's views are byte-identical to release 1.0's. ``doc/integration.rst``
+describes the views, among them the single clock-to-output arc per output
+and what it means for hold. The views are build results and are not
+committed.
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` holds no row. What the chip team should still know is
+in ``doc/integration.rst`` and the README: the top's figures are one
+build's, and its stages are not guaranteed to repeat; the SRAM views are
+typical only, so figures through an SRAM, the SRAM power (about 26 mW high)
+and the IR drop are estimates; dynamic IR drop, electromigration, a
+capture-mode timing, test patterns, timing with the chip's clock tree in
+front of the block and a separate sign-off extractor were not run; the top's
+Liberty views relate the divided-clock ports to ``clk_core``, and the chip
+applies the multicycles given in ``doc/integration.rst``.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clone of the release commit with an empty build folder: ``make
+signoff`` (2 h 54 min on 15 cores at 8 threads in C4), then ``make
+handoff``. The partition will come out byte for byte as C4's; the top
+may not (above).
+
+Release 1.0
+-----------
 
 Release 1.0 is the block as run C2 built it: ``make signoff`` in a fresh
 clone of commit fa2338a with an empty build folder and the pinned thread
@@ -16,7 +181,7 @@ every stage that was compared (every stage database, the final netlists, DEF, GD
 of P12 and T11; ``runs/index.rst`` lists the runs.
 
 Verdicts
---------
+~~~~~~~~
 
 ``signoff run --release`` on both levels at commit 3a52917 on C2's build
 folder (``runs/c2_release.rst`` holds the tool's lines). ``lock`` had no
@@ -52,7 +217,7 @@ project's own checks of C2 (``make checks``, the scan shift simulation of
 both final netlists and the four-state reset simulation) all passed: flat timing, clock insertion, skew and crossing skew, SLVT share (1.30%), utilization and channel width, scan shift through all 32 chains, and the reset simulation in every order of release.
 
 Views
------
+~~~~~
 
 ``make handoff`` in C2's clone at the release commit collected, for each
 level, the GDS, the abstract LEF, the Liberty views at SS, TT and FF (one
@@ -65,7 +230,7 @@ made. The views are build results and are not committed; they are rebuilt
 by ``make signoff`` and ``make handoff`` from this commit.
 
 Open items
-----------
+~~~~~~~~~~
 
 ``signoff/pending`` holds no row: nothing is open at sign-off. What the
 chip team should still know, from ``doc/integration.rst`` and the README:
@@ -84,7 +249,7 @@ chip team should still know, from ``doc/integration.rst`` and the README:
   the chip applies the multicycles given in ``doc/integration.rst``.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a clone of the release commit with an empty build folder: ``make
 signoff`` (about 3 h 11 min on 15 cores at 8 threads), then ``make handoff``.

@@ -168,9 +168,9 @@ EXTRA_INPUTS_eco      = flow/timing.tcl $(PARTITION_INSERTION)
 # 10 ps, as in the ECO: with 5 ps, run T7 left 2.6 ps at FF in the flow's
 # timing and -2.0 ps in sign-off's shift mode.
 # Setup keeps 10 ps: with 5 ps the top closed at +5.8 ps in run C2 and at
-# +4.2 ps in run C3, a build of the same commit on a second machine, whose
-# detailed routes differ (doc/release.rst), so 5 ps left no room for the
-# spread between builds.
+# +4.2 ps in run C3, a build of the same commit on a second machine whose
+# top parted from C2's after global routing (runs/c3_second_machine.rst),
+# so 5 ps left no room for the spread between builds.
 SCRIPT_trim           = route_trim
 TRIM_PASSES           = extract slow fast shift
 VIEW_CORNERS_trim     = $(TRIM_PASSES)

@@ -274,6 +274,84 @@ includes the four partitions and the 16 SRAMs as blocks.
      - 0
      - 0
      - 5467.8 (partition), 59677.3 (top)
+   * - C3
+     - both
+     - 6e98b72 (v1.0), ``make signoff`` in a fresh clone on a second
+       machine of the same kind, 8 threads; **failed** (flat timing)
+     - as C2; the partition equal to C2 in every sign-off figure, the top
+       different from the ``eco`` stage on
+     - +13.2 (partition), +4.2 (top, sign-off), **-1.1** (top, flat)
+     - 0 (sign-off)
+     - +10.0 (top, FF, sign-off), +1.6 (top, SS, flat)
+     - 0
+     - 0
+     - not reported
+   * - T12
+     - ``iris_tsnt``
+     - 52a14e9 and 12264d9, 8 threads, on P12 (main build folder)
+     - the top rebuilt from synthesis with the partitions' early derate, the
+       scan input budget and the 10 ps trim and final margins; checks and a
+       whole sign-off run of the top
+     - +23.1 (sign-off), +13.2 (flat)
+     - 0
+     - +10.0 (FF, sign-off), +4.0 (SS, flat)
+     - 0
+     - 0
+     - 59685.0
+   * - R2
+     - ``iris_tsnt``
+     - 6e98b72 in a second clone, 8 threads, C2's ``cts.odb``
+     - the ``route`` stage again
+     - identical to C2
+     - identical to C2
+     - identical to C2
+     - 0
+     - 0
+     - identical to C2
+   * - R3
+     - ``iris_tsnt``
+     - as R2, in a third clone at another path with a cut-down environment,
+       side by side with R2
+     - the ``route`` stage again
+     - identical to C2
+     - identical to C2
+     - identical to C2
+     - 0
+     - 0
+     - identical to C2
+   * - R4
+     - ``iris_tsnt``
+     - C2's ``route.odb``, in the usual and in a cut-down environment
+     - extraction only
+     - SPEF identical apart from the date line
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+   * - R5
+     - ``iris_tsnt``
+     - 12264d9 in a fourth clone, 8 threads, T12's ``place.odb``
+     - the ``cts`` stage again
+     - identical to C4 (not to T12)
+     - identical to C4
+     - identical to C4
+     - not routed
+     - not routed
+     - identical to C4
+   * - C4
+     - both
+     - 12264d9, ``make signoff`` in a fresh clone with an empty build folder,
+       8 threads; release 1.0.1
+     - both levels to GDS and views, whole sign-off runs (also with
+       ``--release``), every check, hand-off views; the partition
+       byte-identical to C2, the top different from T12 from ``cts`` on
+     - +13.2 (partition), +13.4 (top, sign-off), +13.2 (flat)
+     - 0
+     - +8.6 (partition), +10.1 (top, FF, sign-off), +8.8 (FF, flat)
+     - 0
+     - 0
+     - 5467.8 (partition), 59687.7 (top)
 
 The top's routed runs give the flat timing's setup and hold, with both
 netlists and their SPEF, at SS for setup and FF for hold. T4's setup misses
@@ -314,11 +392,17 @@ Records:
 * ``c2_release.rst``: the release run, ``make signoff`` from a fresh clone
   (C2), its stage-by-stage comparison with P12 and T11, the release
   sign-off runs, the hand-off views and the corrected Liberty comparison.
+* ``c4_release.rst``: the release run of release 1.0.1 (C4), its comparison
+  with C2 and T12, the release sign-off runs and the hand-off views.
+* ``c3_second_machine.rst``: release 1.0 built on a second machine (C3),
+  where its top parts from C2, the repeat runs of the route stage, the
+  extraction and the clock tree stage on this machine (R2 to R5), and what
+  changed for release 1.0.1.
 
 Pictures: ``tsn_port_place.png`` (P3) and ``iris_tsnt_place.png`` (T1),
 made by ``make image``; ``iris_tsnt_units.png``, ``iris_tsnt_clock.png``,
-``iris_tsnt_small.png`` (T11), ``tsn_port_units.png`` and
-``tsn_port_clock.png`` (P12), copies of what ``make images`` writes from the
+``iris_tsnt_small.png`` (C4), ``tsn_port_units.png`` and
+``tsn_port_clock.png`` (P12, equal to C4's), copies of what ``make images`` writes from the
 final DEF files: standard cells coloured by unit (cells without a unit in
 their name take the unit of their nearest named neighbours in the netlist),
 macros and partitions as named outlines, and each clock net as a star from

@@ -11,44 +11,63 @@ the shared logic and 16 SRAMs.
 
 ![routed top: the four partitions on the west, the logic strip coloured by unit, the SRAM columns on the east](runs/iris_tsnt_small.png)
 
-**Release 1.0** (`doc/release.rst`) is run C2: `make signoff` in a fresh
-clone of commit fa2338a with an empty build folder and 8 threads, which took
-3 h 11 min. Both levels read `SIGNOFF PASS` there, also with the release
-bars (`signoff run --release`), and every project check passes. C2 rebuilt
-every stage of both levels byte for byte as runs P12 (partition) and T11
-(top) of the main build folder had, so its figures are theirs. Nothing is
-open in `signoff/pending`; the weak points below pass but have little
-margin. The commits after fa2338a change only the project's Liberty
-comparison, its tests and the documents, so no stage input changed. The
-RTL is frozen (see `doc/plan.rst`).
+**Release 1.0.1** (`doc/release.rst`) is run C4: `make signoff` in a fresh
+clone of commit 12264d9 with an empty build folder and 8 threads, which took
+2 h 54 min. Both levels read `SIGNOFF PASS` there, also with the release
+bars (`signoff run --release`), and every project check passes. Nothing is
+open in `signoff/pending`. The RTL is frozen (see `doc/plan.rst`) and the
+partition is byte for byte that of release 1.0.
+
+Release 1.0.1 replaces release 1.0 (run C2), whose clean build on a second
+machine (run C3) failed the flat timing by 1.1 ps: its margins were smaller
+than the spread between two builds of one commit. The changes, all at the
+top: functional-mode scan inputs keep 5% of the cycle outside, as nothing
+samples them with `scan_en` at 0; the partitions take an early derate of
+0.86, because their timing views carry only the longest path to each output
+(`make view-ratio` checks it); and the top's trim and final stages keep
+10 ps of setup. `runs/c3_second_machine.rst` and `doc/release.rst` give the
+reasons.
+
+**Repeated and not repeated.** The partition repeats: run C3 on a second
+machine matched C2 in every sign-off figure (its files were not available to
+compare), and C4 rebuilt it byte for byte as C2 and P12 had here. The top does not repeat exactly, on a second
+machine or even on this one: C3 parted from C2 after global routing, and
+on this machine runs T12 and C4, built from equal inputs, parted at the
+clock tree stage, where OpenROAD's `optimize_mirroring` mirrored 9,022 and
+9,021 cells. No setting was found that could be shown to remove this (a
+tool result, listed below). Release 1.0.1 was built on this machine only;
+it was not built on a second machine. Its two builds here, T12 and C4,
+both passed every check; their top figures differ by up to 26 ps in
+places (below).
 
 ## Targets and results
 
 Figures at the slow corner use 5% derates and the specification's
-uncertainty. They come from run C2's whole sign-off runs of both levels and
-from the project's checks on it (equal to those of P12 and T11). Runs are
+uncertainty. They come from run C4's whole sign-off runs of both levels and
+from the project's checks on it (the partition's are also those of P12 and
+C2). Runs are
 listed in `runs/index.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | event rate, sustained minimum frames on four ports | at least 148.8 events/us | 150 events/us | bench `workload` |
 | latency of every word | exactly 48 `clk_core` cycles | 48 minimum, 48 maximum | all 12 bench runs |
-| partition cells | about 25,000, at most 50,000 | 25,276 synthesized, 35,110 placed | C2 |
-| top cells of its own | about 17,000, at most 34,000 | 20,533 synthesized with 4 partitions and 16 SRAMs as instances; 29,640 placed | C2 |
-| setup at SS, 889 ps | no negative slack | partition +13.2 ps (sign-off); top +5.8 ps (sign-off), +4.4 ps in flat timing | C2 |
-| hold at SS and FF | no negative slack | partition +11.5 ps SS, +8.6 ps FF (sign-off); top +20.6 ps SS, +7.6 ps FF, in shift +12.9 ps SS and +7.6 ps FF (sign-off); flat +1.6 ps SS, +4.0 ps FF in both modes | C2 |
-| insertion delay | 600 ps `clk_core`, 715 ps divided, pin to leaves | flat, at SS: `clk_core` 565.2 ps, `clk_half` 559.1 ps, `clk_qtr` 561.1 ps | C2 |
-| skew | 100 ps in a domain and at crossings with `clk_core` | flat, at SS: `clk_core` 74.0 ps, `clk_half` 80.1 ps, `clk_qtr` 44.4 ps; crossings `clk_core` to `clk_half` 39.9 ps, to `clk_qtr` 22.9 ps (`clk_half` to `clk_qtr` 73.1 ps, reported) | C2 |
-| SLVT share | at most 32% of cells | 1.30% of the flat design's cells | C2 |
-| partition utilization | 58% | 56.35% (sign-off) | C2 |
-| channels between partitions | at most 12 um | 10.26 um; the `rx` buffer channel on the west edge is 8.208 um | C2 |
-| die area | partition at most 10,216 um2, top at most 88,784 um2 | 10,215.3 um2 and 88,783.6 um2 | C2 |
-| routing layers | M1 to M5 partition, M1 to M7 top | partition signals on M2 to M5; top signals on M2 to M7 | C2 |
-| static IR drop | 0.4% partition, 2.6% top | partition 0.32%; top 2.04% with the bumps as sources | C2 |
-| DRC and LVS | clean | no router violation; no DRC violation beyond a stock block's in the windows drawn; LVS traced with the SRAMs as black boxes | C2 |
-| mutants caught | 26 of 30 and 14 of 20 | partition 26 of 30 and 18 of 20; top 29 of 30 and 19 of 20 | C2 |
-| coverage | 90% of lines and branches | partition 99.1% of lines, 98.2% of branches; top 99.5% of lines, 98.6% of branches | C2 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (27 checks pass); top SIGNOFF PASS (30 checks pass; `lock` had no locked copy beside the clone to compare with, and passes in the main checkout); both also with `--release` | C2 |
+| partition cells | about 25,000, at most 50,000 | 25,276 synthesized, 35,110 placed | C4 |
+| top cells of its own | about 17,000, at most 34,000 | 20,533 synthesized with 4 partitions and 16 SRAMs as instances; 29,838 placed | C4 |
+| setup at SS, 889 ps | no negative slack | partition +13.2 ps (sign-off); top +13.4 ps (sign-off); flat +13.2 ps, on a path inside a partition | C4 |
+| hold at SS and FF | no negative slack | partition +11.5 ps SS, +8.6 ps FF (sign-off); top +20.8 ps SS, +10.1 ps FF, in shift +15.4 ps SS and +10.1 ps FF (sign-off); flat +29.6 ps SS and +8.8 ps FF functional, +10.6 ps SS and +8.8 ps FF in shift | C4 |
+| insertion delay | 600 ps `clk_core`, 715 ps divided, pin to leaves | flat, at SS: `clk_core` 565.7 ps, `clk_half` 555.6 ps, `clk_qtr` 562.0 ps | C4 |
+| skew | 100 ps in a domain and at crossings with `clk_core` | flat, at SS: `clk_core` 74.8 ps, `clk_half` 80.4 ps, `clk_qtr` 40.8 ps; crossings `clk_core` to `clk_half` 32.8 ps, to `clk_qtr` 22.0 ps (`clk_half` to `clk_qtr` 57.0 ps, reported) | C4 |
+| SLVT share | at most 32% of cells | 1.31% of the flat design's cells | C4 |
+| partition utilization | 58% | 56.35% (sign-off) | C4 |
+| channels between partitions | at most 12 um | 10.26 um; the `rx` buffer channel on the west edge is 8.208 um | C4 |
+| die area | partition at most 10,216 um2, top at most 88,784 um2 | 10,215.3 um2 and 88,783.6 um2 | C4 |
+| routing layers | M1 to M5 partition, M1 to M7 top | partition signals on M2 to M5; top signals on M2 to M7 | C4 |
+| static IR drop | 0.4% partition, 2.6% top | partition 0.32%; top 2.04% with the bumps as sources | C4 |
+| DRC and LVS | clean | no router violation; no DRC violation beyond a stock block's in the windows drawn; LVS traced with the SRAMs as black boxes | C4 |
+| mutants caught | 26 of 30 and 14 of 20 | partition 26 of 30 and 18 of 20; top 29 of 30 and 19 of 20 | C4 |
+| coverage | 90% of lines and branches | partition 99.1% of lines, 98.2% of branches; top 99.5% of lines, 98.6% of branches | C4 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks pass); top SIGNOFF PASS (31 checks pass); `lock` included, with the locked limits beside the clone; both also with `--release` | C4 |
 
 What changed to get here is in `runs/p12_t11_correlation_clock_tree.rst`.
 The flow's own timing did not see the gated registers in the shift mode,
@@ -63,13 +82,28 @@ builder within each band.
 Nothing is open at sign-off. Weak points that still pass, and what was not
 run:
 
-* The SRAM branch of `clk_half` is balanced on estimated wires only; it
-  came out 33 ps early once routed, and it now sets both the `clk_half`
-  skew (80.1 ps) and the top's worst setup path before the SLVT swap.
+* The top's stages do not always repeat: from equal inputs, OpenROAD's clock
+  tree stage gave T12 and C4 different layouts on this machine (the first
+  difference is one cell more mirrored by `optimize_mirroring`), and on a
+  second machine release 1.0's top parted from C2 in its detailed routes
+  (`runs/c3_second_machine.rst`). The cause lies in the tools and was not
+  found; no setting was shown to remove it. The figures of the top are one
+  build's. Between T12 and C4 the top's setup in sign-off read +23.1 and
+  +13.4 ps and the flat functional hold at SS +4.0 and +29.6 ps; every
+  check passed in both.
+* The flat setup (+13.2 ps) and the flat hold at FF (+8.8 ps) are set by
+  paths inside the partitions, which are frozen; the top keeps 10 ps of
+  setup and hold of its own in its closing stages.
+* The partitions' timing views carry one clock-to-output arc, the longest
+  path; the top's early derate of 0.86 on them covers the shortest path
+  (`make view-ratio`). The top's own views are written the same way, and
+  their ratio was not measured (`doc/integration.rst`).
+* The SRAM branch of `clk_half` is balanced on estimated wires only; after
+  the routed ECO its mean arrival was 41.7 ps before the `clk_half`
+  registers' in C4, and the SRAM clock pins set the minimum of that
+  domain's insertion (skew 80.4 ps against 100 ps).
 * The trim stage still copies clock drivers for register clock pins over
-  55 ps at SS (10 copies in C2), several of them gate copies.
-* Flat hold at SS is +1.6 ps, less than the 4 to 6 ps that a block alone
-  can read better than flat.
+  55 ps at SS (6 copies in C4, 5 of them gate copies).
 * The SRAM views are typical only, so SS and FF figures through an SRAM,
   the SRAM power and the IR drop that rests on it are estimates; sign-off's
   power adds each SRAM view's power to the specification's, about 26 mW
@@ -78,9 +112,9 @@ run:
 * The top's Liberty views are written in constraints in which the divided
   clocks are left as `clk_core` through their gates, so the chip must apply
   the multicycles of `doc/integration.rst` to the AXI4-Lite and
-  capture-controller ports. `make check-liberty` finds the views of both
-  levels of C2 equal to the routed timing within its 3 ps tolerance (the
-  top's AXI hold arc 418.60 ps in the view and in the layout).
+  capture-controller ports. `make check-liberty` compares the views of both
+  levels with the routed timing within its 3 ps tolerance (`make handoff`
+  on C4).
 
 ## Using the repository
 
@@ -99,14 +133,18 @@ then the top on the partition's views), writes the top's bump feed points,
 and then runs every check, continuing past failures: the sign-off command on
 each level, the project's own checks (`make checks`: flat timing in both
 modes at SS and FF, clock insertion and skew, crossing skew for every pair
-of clocks, SLVT share, utilization and channel width), the scan shift
+of clocks, SLVT share, utilization and channel width, and the partitions'
+early derate against their shortest and longest paths), the scan shift
 simulation through every chain of both final netlists and the four-state
 reset simulation. A stage is rebuilt when the content of its inputs or
 settings changes, and a stage whose inputs changed while it ran fails
-instead of being marked done. At a fixed thread count the stages repeat
-exactly (runs R1 and C2); GDS files are written without time stamps, while
-a SPEF keeps its date line. Run C2 ran the target in one piece in a fresh
-clone in 3 h 11 min at 8 threads on 15 cores.
+instead of being marked done. At a fixed thread count the partition's
+stages repeat exactly, on this machine and on a second one (runs C2, C3 and
+C4); the top's usually repeat on this machine (R1, C2, R2 to R5) but not
+always (T12 against C4), and did not on a second machine (C3). GDS files
+are written without time stamps, while a SPEF keeps its date line. Run C4
+ran the target in one piece in a fresh clone in 2 h 54 min at 8 threads on
+15 cores.
 
 Other targets: `make STAGE LEVEL=tsn_port|iris_tsnt`, where the stages are
 `synth floorplan pins pdn scan gplace place cts route eco fill final abstract`
