@@ -116,7 +116,15 @@ combined with ``--record``)::
 Both reports carry ``"release": true``, and every figure equals that of the
 run's own sign-off apart from the RTL simulation's run time.
 
-@@RECORD@@
+A whole run of the top with ``--record`` followed, into a folder of its
+own::
+
+    SIGNOFF PASS iris_tsnt: 30 passed; not applicable: frozen, antenna, faults, record
+
+It rewrote the top's rows of ``runs/signoff.csv`` with C4's figures (setup
+0.013438 ns, hold 0.010101 ns, 4,464.54 um2 of cells, 24,446 timed
+endpoints, 554,471 um of wire, 96.7477 mW); the partition's rows, P12's,
+equal C4's and were left as they were.
 
 Hand-off views
 --------------

@@ -358,11 +358,11 @@ netlists and their SPEF, at SS for setup and FF for hold. T4's setup misses
 are the scan output paths, which T5's functional SDC gives 5% outside.
 
 ``signoff.csv`` is written by ``signoff run ... --record``. The partition's
-rows come from run P12 and the top's from run T11, both of which read
-``SIGNOFF PASS``; a whole run compares its main figures with them. Run C2's
-whole runs passed that comparison on every recorded figure, and a
-``--record`` run of each level on C2 rewrote the file unchanged, so the rows
-are also C2's.
+rows come from run P12 (equal to C2's and C4's) and the top's from run C4,
+all of which read ``SIGNOFF PASS``; a whole run compares its main figures
+with them. C4's own sign-off runs passed that comparison against the rows
+of T11 that the file held before, and a ``--record`` run of the top on C4
+then wrote its rows.
 
 Records:
 
