@@ -8,6 +8,9 @@ Release 1.0.1 is the block as run C4 built it: ``make signoff`` in a fresh
 clone of commit 12264d9 with an empty build folder and the pinned thread
 count of 8, started at 19:48:34 UTC on 2026-12-26, which took 2 h 54 min.
 The RTL is unchanged from release 1.0; the partition is too, byte for byte.
+The later commits change only documents, run records, a comment in
+``flow/iris_tsnt.mk`` and ``runs/signoff.csv``: ``make handoff-keys`` found every stage of both
+levels current in C4's folder at c30f98f.
 
 Why
 ~~~

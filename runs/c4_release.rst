@@ -144,3 +144,8 @@ collected the views and passed both checks (exit status 0)::
 
 ``make images`` in the clone wrote the pictures in ``runs/``; the
 partition's are byte-identical to those of P12.
+
+At c30f98f, the commit that added C4's rows to ``runs/signoff.csv``, ``make
+handoff-keys LEVEL=iris_tsnt`` in the clone found every stage of both levels
+current (13 at the partition, 15 at the top): the commits after 12264d9
+change no stage input.
