@@ -79,8 +79,8 @@ longest at SS and 0.934 at FF (means 0.931 and 0.952), so the top sets an
 early cell derate of 0.86 on its four partitions, 0.95 times the smaller
 ratio, in every mode (``constraints/iris_tsnt.sdc``). With 0.95 instead,
 the top read the ``evt_ts`` outputs up to about 20 ps later than the flat
-netlist, and its hold repair left the flat hold at +1.6 ps at SS (runs C2
-and C3). The top's own views are written the same way, so their
+netlist, and its hold repair left the flat hold at +1.6 ps at SS (run C2;
+run C3 read the same figure). The top's own views are written the same way, so their
 clock-to-output arcs are also the longest paths. Their ratio was not
 measured: ``scripts/view_ratio.tcl`` needs output delays, which the views'
 constraints do not set, and the paths through the partitions would read

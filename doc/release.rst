@@ -9,8 +9,8 @@ clone of commit 12264d9 with an empty build folder and the pinned thread
 count of 8, started at 19:48:34 UTC on 2026-12-26, which took 2 h 54 min.
 The RTL is unchanged from release 1.0; the partition is too, byte for byte.
 The later commits change only documents, run records, a comment in
-``flow/iris_tsnt.mk`` and ``runs/signoff.csv``: ``make handoff-keys`` found every stage of both
-levels current in C4's folder at c30f98f.
+``flow/iris_tsnt.mk`` and ``runs/signoff.csv``: ``make handoff-keys`` found
+every stage of both levels current in C4's folder at c30f98f.
 
 Why
 ~~~
@@ -29,8 +29,9 @@ environment, the checkout path and the load change neither the route stage
 nor the extraction here (runs R2 to R4). It lies in the tools: on this
 machine too the top's clock tree stage gave two results from equal inputs
 (runs T12 against C4 and R5, which first differ in the number of cells that
-``optimize_mirroring`` mirrored), and on the second machine the first
-detailed routes differed. No setting was found that could be shown to
+``optimize_mirroring`` mirrored), and on the second machine the top parted
+from C2 somewhere between the clock tree stage and the first detailed
+routes. No setting was found that could be shown to
 remove it. Release 1.0.1 makes the result robust instead.
 
 What changed
@@ -47,9 +48,9 @@ What changed
   (``constraints/iris_tsnt.sdc``). A partition's timing view holds one
   clock-to-output arc per output, from the nominal longest path; the top
   took 0.95 of it for hold, but the shortest path is down to 0.907 of the
-  longest at SS and 0.934 at FF. The flat hold of +1.6 ps at SS in C2 and C3
-  was on such paths (``evt_ts`` into the collector), which the top read up
-  to about 20 ps later than the flat netlist. 0.86 is 0.95 times the smaller
+  longest at SS and 0.934 at FF. The flat hold of +1.6 ps at SS in C2 was
+  on such paths (``evt_ts`` into the collector), which the top read up to
+  about 20 ps later than the flat netlist; C3 read +1.6 ps as well. 0.86 is 0.95 times the smaller
   ratio; ``make view-ratio`` (part of ``make checks``) measures the ratios
   on the routed partition and fails if the derate does not cover them.
 * The top's trim stage keeps 10 ps of setup instead of 5

@@ -175,7 +175,8 @@ and the load changed neither the route stage (R2, R3) nor the extraction
 The cause lies in the tools: from equal inputs, OpenROAD's clock tree
 stage gave two different results on this machine (T12 against C4 and R5),
 differing first in the count that ``optimize_mirroring`` reports, and on
-the second machine the top parted from C2 by the first detailed routes.
+the second machine the top parted from C2 somewhere between the clock
+tree stage and the first detailed routes.
 What decides the outcome (thread scheduling, memory layout, the host's
 processor) could not be found: the two outcomes on this machine came from
 runs with the same environment, and the second machine and its databases
@@ -198,8 +199,8 @@ The result is made to survive the spread between builds instead:
   scan inputs 5% of the cycle outside, as it gave the scan outputs
   (``constraints/iris_tsnt_func.sdc``, ``signoff/iris_tsnt.toml``): a budget
   with its reason, not an exception.
-* The flat hold of +1.6 ps at SS, in both builds, was on the paths from the
-  partitions' ``evt_ts`` outputs to the collector. A partition's timing
+* The flat hold of +1.6 ps at SS (in both builds; C2's path is known) was
+  on the paths from the partitions' ``evt_ts`` outputs to the collector. A partition's timing
   view holds one arc per output, from its nominal longest path, and the top
   took 0.95 of it as the shortest; the routed partition's shortest path is
   down to 0.907 of the longest at SS and 0.934 at FF. The top's early
