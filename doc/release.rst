@@ -28,7 +28,7 @@ The cause of the spread was not found in the project's files: the
 environment, the checkout path and the load change neither the route stage
 nor the extraction here (runs R2 to R4). It lies in the tools: on this
 machine too the top's clock tree stage gave two results from equal inputs
-(runs T12 against C4 and R5, which first differ in the number of cells that
+(runs T12 and T13 against C4 and R5, which first differ in the number of cells that
 ``optimize_mirroring`` mirrored), and on the second machine the top parted
 from C2 somewhere between the clock tree stage and the first detailed
 routes. No setting was found that could be shown to

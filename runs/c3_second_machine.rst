@@ -157,9 +157,13 @@ mirroring step at the end of the tree session: ``optimize_mirroring``
 mirrored 9,022 cells in T12 and 9,021 in C4, and the wire length after it
 reads 503,410.3 um against 503,410.2 um. A third run of the stage, R5 (a
 fourth clone, from T12's ``place.odb``), mirrored 9,021 cells and wrote
-C4's ``cts.odb`` byte for byte. T12 ran while C4 built the partition; C4
-and R5 ran while other runs loaded the machine too, so the load alone does
-not tell them apart.
+C4's ``cts.odb`` byte for byte. A fourth, T13 (a fifth clone, from C4's
+``place.odb``), mirrored 9,022 cells and wrote T12's ``cts.odb``, and then
+T12's ``route.odb`` and ``eco.odb`` byte for byte; it was stopped in the
+trim stage when the session's time ran out. So this machine gave one of two
+clock trees from equal inputs, and the stages after it repeated the tree
+they were given. All four runs ran while other runs loaded the machine, so
+the load alone does not tell the outcomes apart.
 
 The cause
 ---------
@@ -173,7 +177,8 @@ and the load changed neither the route stage (R2, R3) nor the extraction
 (R4).
 
 The cause lies in the tools: from equal inputs, OpenROAD's clock tree
-stage gave two different results on this machine (T12 against C4 and R5),
+stage gave two different results on this machine (T12 and T13 against C4
+and R5),
 differing first in the count that ``optimize_mirroring`` reports, and on
 the second machine the top parted from C2 somewhere between the clock
 tree stage and the first detailed routes.

@@ -24,7 +24,8 @@ byte-identical from synthesis to ``place.odb`` and differ from ``cts.odb``
 on. The clock tree logs agree line for line, every timing figure
 included, up to ``optimize_mirroring``, which mirrored 9,021 cells in C4
 and 9,022 in T12. Run R5 repeated the stage from T12's ``place.odb`` and
-wrote C4's ``cts.odb`` byte for byte.
+wrote C4's ``cts.odb`` byte for byte; run T13, from C4's ``place.odb``,
+wrote T12's, and T12's ``route.odb`` and ``eco.odb`` after it.
 
 The top's stage lines of C4 (ps)::
 

@@ -339,6 +339,16 @@ includes the four partitions and the 16 SRAMs as blocks.
      - not routed
      - not routed
      - identical to C4
+   * - T13
+     - ``iris_tsnt``
+     - 8561bfd in a fifth clone, 8 threads, C4's ``place.odb``
+     - the top's stages from ``cts`` again; stopped in ``trim``
+     - identical to T12 (not to C4) through ``eco``
+     - identical to T12
+     - identical to T12
+     - 0
+     - 0
+     - not reached
    * - C4
      - both
      - 12264d9, ``make signoff`` in a fresh clone with an empty build folder,
