@@ -1971,6 +1971,12 @@ def reset_all():
     return r
 
 
+# Runs aimed at single faults, kept in modules of their own
+sys.modules.setdefault("gen_cases", sys.modules[__name__])
+import fault_runs_port  # noqa: E402,F401
+import fault_runs_gate  # noqa: E402,F401
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
