@@ -130,8 +130,12 @@ their top figures:
      - 66.2 ps
      - 80.4 ps
 
-Release 1.0.1 was built on this machine only; no build of it was made on a
-second machine. The README states which results were repeated.
+Run C5 built release 1.0.1 (commit a1c51d9) on a second machine of the
+same kind, from an empty build folder at 8 threads. Its top's tree stage
+mirrored 9,021 cells, as C4's did, and every figure reported from there
+equals C4's, both SIGNOFF PASS lines included (``runs/c5_second_machine.rst``).
+So release 1.0.1 repeated on a second machine when the tree stage gave
+C4's outcome. The README states which results were repeated.
 
 Views
 ~~~~~

@@ -362,6 +362,19 @@ includes the four partitions and the 16 SRAMs as blocks.
      - 0
      - 0
      - 5467.8 (partition), 59687.7 (top)
+   * - C5
+     - both
+     - a1c51d9, ``make signoff`` in a fresh clone on a second machine of the
+       same kind, empty build folder, 8 threads; figures as reported from
+       there
+     - both levels to GDS and views, whole sign-off runs, every check; the
+       top's tree stage mirrored 9,021 cells, as in C4
+     - equal to C4
+     - 0
+     - equal to C4
+     - not reported
+     - none at sign-off
+     - top sign-off cell area 4,464.5 um2, as C4
 
 The top's routed runs give the flat timing's setup and hold, with both
 netlists and their SPEF, at SS for setup and FF for hold. T4's setup misses
@@ -404,6 +417,8 @@ Records:
   sign-off runs, the hand-off views and the corrected Liberty comparison.
 * ``c4_release.rst``: the release run of release 1.0.1 (C4), its comparison
   with C2 and T12, the release sign-off runs and the hand-off views.
+* ``c5_second_machine.rst``: release 1.0.1 built on a second machine (C5),
+  with the figures reported from there beside C4's.
 * ``c3_second_machine.rst``: release 1.0 built on a second machine (C3),
   where its top parts from C2, the repeat runs of the route stage, the
   extraction and the clock tree stage on this machine (R2 to R5), and what

@@ -36,10 +36,13 @@ on this machine runs T12 and C4, built from equal inputs, parted at the
 clock tree stage, where OpenROAD's `optimize_mirroring` mirrored 9,022 and
 9,021 cells (two repeats of the stage, R5 and T13, gave one outcome each,
 and the later stages then repeated). No setting was found that could be shown to remove this (a
-tool result, listed below). Release 1.0.1 was built on this machine only;
-it was not built on a second machine. Its two builds here, T12 and C4,
-both passed every check; their top figures differ by up to 26 ps in
-places (below).
+tool result, listed below). Release 1.0.1 repeated on a second machine
+when its tree stage gave C4's outcome: run C5 built a1c51d9 there from an
+empty build folder, its tree stage mirrored 9,021 cells, and every figure
+reported from there equals C4's, both SIGNOFF PASS lines included
+(`runs/c5_second_machine.rst`). Its two builds here, T12 and C4, both
+passed every check; their top figures differ by up to 26 ps in places
+(below).
 
 ## Targets and results
 
@@ -142,8 +145,8 @@ settings changes, and a stage whose inputs changed while it ran fails
 instead of being marked done. At a fixed thread count the partition's
 stages repeat exactly, on this machine and on a second one (runs C2, C3 and
 C4); the top's usually repeat on this machine (R1, C2, R2 to R5) but not
-always (T12 and T13 against C4 and R5), and did not on a second machine
-(C3). GDS files
+always (T12 and T13 against C4 and R5). Release 1.0 did not repeat on a
+second machine (C3), and release 1.0.1 did (C5). GDS files
 are written without time stamps, while a SPEF keeps its date line. Run C4
 ran the target in one piece in a fresh clone in 2 h 54 min at 8 threads on
 15 cores.
