@@ -417,6 +417,8 @@ Records:
   sign-off runs, the hand-off views and the corrected Liberty comparison.
 * ``c4_release.rst``: the release run of release 1.0.1 (C4), its comparison
   with C2 and T12, the release sign-off runs and the hand-off views.
+* ``mutants_1_0_1.rst``: the eight mutants that survived at release 1.0.1,
+  the cases that kill five of them, and why three remain.
 * ``c5_second_machine.rst``: release 1.0.1 built on a second machine (C5),
   with the figures reported from there beside C4's.
 * ``c3_second_machine.rst``: release 1.0 built on a second machine (C3),

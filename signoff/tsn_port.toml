@@ -53,3 +53,30 @@ input_pct = [0, 50]
 output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Runs aimed at single faults
+# The bench holds at most twelve runs, all taken by the cases above, so these
+# three cases run as a second bench of the same top. They count for the bench
+# and mutants checks, though not under the release bars.
+[[extra_bench]]
+top = "iris_tsnt_tb"
+files = [
+  "rtl/clock_mux.sv",
+  "rtl/clock_gate.sv",
+  "rtl/reset_sync.sv",
+  "rtl/sram_256x64.sv",
+  "rtl/sram_256x128.sv",
+  "rtl/clock_gen.sv",
+  "rtl/port_link.sv",
+  "rtl/stream_hash.sv",
+  "rtl/event_collector.sv",
+  "rtl/state_engine.sv",
+  "rtl/shaper_model.sv",
+  "rtl/trigger_sequencer.sv",
+  "rtl/gcl_streamer.sv",
+  "rtl/axi_regs.sv",
+  "rtl/iris_tsnt.sv",
+  "tb/iris_tsnt_tb.sv"
+]
+inc = ["tb"]
+plusargs = ["+test=gate_landing_wrap", "+test=counter_carry", "+test=vlan_lookalike"]

@@ -69,7 +69,7 @@ listed in `runs/index.rst`.
 | routing layers | M1 to M5 partition, M1 to M7 top | partition signals on M2 to M5; top signals on M2 to M7 | C4 |
 | static IR drop | 0.4% partition, 2.6% top | partition 0.32%; top 2.04% with the bumps as sources | C4 |
 | DRC and LVS | clean | no router violation; no DRC violation beyond a stock block's in the windows drawn; LVS traced with the SRAMs as black boxes | C4 |
-| mutants caught | 26 of 30 and 14 of 20 | partition 26 of 30 and 18 of 20; top 29 of 30 and 19 of 20 | C4 |
+| mutants caught | 26 of 30 and 14 of 20 | partition 30 of 30 and 19 of 20 with the fault runs, 26 of 30 and 18 of 20 by the twelve release runs alone; top 29 of 30 and 19 of 20 | `runs/mutants_1_0_1.rst` |
 | coverage | 90% of lines and branches | partition 99.1% of lines, 98.2% of branches; top 99.5% of lines, 98.6% of branches | C4 |
 | sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks pass); top SIGNOFF PASS (31 checks pass); `lock` included, with the locked limits beside the clone; both also with `--release` | C4 |
 
@@ -113,6 +113,15 @@ run:
   power adds each SRAM view's power to the specification's, about 26 mW
   high. Dynamic IR drop, electromigration, a capture-mode timing and test
   pattern generation were not run.
+* Three drawn mutants survive the bench (`runs/mutants_1_0_1.rst`). The
+  partition's mutant 105 changes the verdict merge only when a verdict
+  arrives with its frame's last word, which no input of the top can bring
+  about. The top's mutants 14 and 92 move the end of a gate search after a
+  list swap by 5 to 13 cycles, inside the window that the specification
+  leaves open, so the reference model gives no expected result for them.
+  The three cases that kill the other five run as a second bench
+  (`[[extra_bench]]`), because the bench holds twelve runs at most; they do
+  not count under the release bars.
 * The top's Liberty views are written in constraints in which the divided
   clocks are left as `clk_core` through their gates, so the chip must apply
   the multicycles of `doc/integration.rst` to the AXI4-Lite and
