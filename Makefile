@@ -219,6 +219,36 @@ mode-timing: libs
 	  --libs fast="$(SHIFT_FAST_LIBS) $(MACRO_LIBS) $(BLOCK_FAST_LIBS)" \
 	  --signoff build/signoff/$(LEVEL) --jobs 4 --out $(MODE_TIMING_DIR)
 
+# Hold cells of the routed level by the path they repair and by what made
+# them needed, and the error of the flow's wire estimates in hold slack, at
+# SS and FF. A search through the top's clock-select pins does not end, so
+# only the partition searches through a cell whose loads are no endpoints.
+HOLD_DIR := build/checks/holds/$(LEVEL)
+HOLD_THROUGH = $(if $(filter iris_tsnt,$(LEVEL)),0,1)
+hold_libs = libs="$(SLOW_LIBS) $(BLOCK_SLOW_LIBS) $(MACRO_LIBS)"; \
+  if [ $$corner = fast ]; then libs="$(FAST_LIBS) $(BLOCK_FAST_LIBS) $(MACRO_LIBS)"; fi;
+hold_env = STAGE_DIR=$(HOLD_DIR) HOLD_CORNER=$$corner HOLD_LIBS="$$libs" HOLD_DB=$(BUILD_DIR)/final.odb \
+  HOLD_SPEF=$(BUILD_DIR)/final.spef HOLD_SDC=$(SDC_FLOW)
+.PHONY: hold-classes hold-estimate
+hold-classes: libs
+	@test -f $(BUILD_DIR)/final.done || { echo "no routed $(LEVEL): make final LEVEL=$(LEVEL)"; exit 1; }
+	@mkdir -p $(HOLD_DIR)
+	@for corner in slow fast; do \
+	  $(hold_libs) $(hold_env) HOLD_MACROS="$(MACROS) $(PARTITION_BLOCK)" HOLD_CELLS=HB1xp67_ASAP7_75t_R \
+	    HOLD_THROUGH=$(HOLD_THROUGH) HOLD_OUT=$(HOLD_DIR)/classes_$$corner.csv \
+	    $(OPENROAD) scripts/hold_classes.tcl > $(HOLD_DIR)/classes_$$corner.log 2>&1 || { tail -5 $(HOLD_DIR)/classes_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/hold_classes.py $(HOLD_DIR)/classes_fast.csv $(HOLD_DIR)/classes_slow.csv --label $(LEVEL)
+
+hold-estimate: libs
+	@test -f $(BUILD_DIR)/final.done || { echo "no routed $(LEVEL): make final LEVEL=$(LEVEL)"; exit 1; }
+	@mkdir -p $(HOLD_DIR)
+	@for corner in slow fast; do \
+	  $(hold_libs) $(hold_env) HOLD_OUT=$(HOLD_DIR)/estimate_$$corner.csv \
+	    $(OPENROAD) scripts/hold_estimate.tcl > $(HOLD_DIR)/estimate_$$corner.log 2>&1 || { tail -5 $(HOLD_DIR)/estimate_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/hold_estimate.py $(HOLD_DIR)/estimate_fast.csv $(HOLD_DIR)/estimate_slow.csv
+
 # Clock insertion, skew and crossing skew of the top after each stage from
 # the tree on, at SS and FF, the partitions by their views
 STAGE_CLOCKS_DIR := build/checks/stage_clocks
