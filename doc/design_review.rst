@@ -6,7 +6,8 @@ area and pins against the floorplan, timing budgets across the boundaries and
 corners, the clock and power plans, and the design's own hazards. Each fault
 below was shown with a concrete failing case and the plan was then fixed. Rows
 R1 to R14 come from the first reading, rows S1 to S6 from a second reading of
-the fixed plan. Run names are the testbench's ``+test=`` runs.
+the fixed plan, and rows T1 to T9 from a reading of the scan-chain and
+mirroring changes of the plan, given only the requirements and the plan. Run names are the testbench's ``+test=`` runs.
 
 First reading
 -------------
@@ -238,3 +239,93 @@ Second reading
        carried in the event, never from the cycle of arrival.
      - ``shaper``: the same class A frames with and without bursts on the
        other ports, same verdicts
+
+Third reading
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - T1
+     - The chains are ordered at one corner, but hold is signed off at two. At
+       the top the tree pass loads SS alone, so a hop ordered later-to-earlier
+       at SS may run earlier-to-later at FF.
+     - moderate
+     - The partition orders at FF with both corners loaded. The top orders at
+       SS, and each tree stage reports the hops whose capture is later at a
+       loaded corner. The flow repairs shift-mode hold at both corners on every
+       hop that still needs it.
+     - Tree stage logs (``scan order:`` line); sign-off shift-mode hold at SS
+       and FF and ``make mode-timing`` on the routed levels
+   * - T2
+     - Ordering leaf nets by their mean arrival guarantees no single hop: within
+       a net, the nearest-neighbour walk can run from an early flop to a late
+       one.
+     - moderate
+     - Accepted as a residual. Such hops see only one leaf net's spread, and the
+       flow's hold repair covers them. The hold-cell count is measured after
+       each run.
+     - Hold cells by class on the routed partition (``make hold-classes``), run
+       P15 and later
+   * - T3
+     - Each chain now starts on the latest leaf, right behind its scan input, so
+       the boundary hop from the top into a partition's first flop sees the
+       partition's latest clock.
+     - moderate
+     - Not changed by the restitch: port paths keep their budgets, and the flow
+       repairs their hold in shift as before.
+     - Sign-off shift-mode hold at both levels and the flat shift-mode timing
+       (``make flat-timing``); not yet run on the restitched layout
+   * - T4
+     - Consecutive leaf nets follow arrival, not location, so some hops are long
+       (tens of um in the partition, more along the top's strip).
+     - moderate
+     - The stage reports the total length of the hops. Ordering within arrival
+       buckets by location is open.
+     - Tree stage logs (``um of hops``); routing overflow and DRC of the routed
+       run
+   * - T5
+     - The floorplan check reads the placement-time stitch, which the restitch
+       replaces.
+     - moderate
+     - The plan now states what the check holds (complete chains, every scan
+       flop on one) and that the restitch keeps both. The scan shift simulation
+       traces the final chains.
+     - ``make check-floorplan`` in CI; ``make signoff-scan`` on both final
+       netlists
+   * - T6
+     - The plan did not say where in the flow the restitch runs, so buffers of
+       placement repair could stay on old hops.
+     - moderate
+     - The plan now names the tree stage, after the tree and its delay buffers
+       and before timing repair, and the script removes the buffers on old hops.
+     - Tree stage logs (``hop buffers removed``)
+   * - T7
+     - The reason given for no lockup latch rested on what the scan shift
+       simulation can trace.
+     - minor
+     - The plan now gives the design reason: every chain stays within one clock
+       tree.
+     - None needed
+   * - T8
+     - The restitch itself was not shown to repeat.
+     - minor
+     - The script walks the database in its stored order and breaks distance
+       ties by that order, with no hash or address order.
+     - Not yet run: a repeat of the tree stage with the restitch
+   * - T9
+     - The mirroring move leaves points open: whether macros can be flipped, the
+       thread count, stale tree-stage figures, and how many repeats support one
+       result.
+     - minor
+     - Macros and partitions are FIRM and not mirrored. THREADS is in every
+       stage key. Route-stage timing is estimated after the mirroring. The
+       repeats are counted in the run record.
+     - ``runs/hold_cells_1_0_1.rst`` (R6); macro orientation by sign-off's
+       ``macros`` check on the routed top
