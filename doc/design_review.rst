@@ -6,8 +6,11 @@ area and pins against the floorplan, timing budgets across the boundaries and
 corners, the clock and power plans, and the design's own hazards. Each fault
 below was shown with a concrete failing case and the plan was then fixed. Rows
 R1 to R14 come from the first reading, rows S1 to S6 from a second reading of
-the fixed plan, and rows T1 to T9 from a reading of the scan-chain and
-mirroring changes of the plan, given only the requirements and the plan. Run names are the testbench's ``+test=`` runs.
+the fixed plan, and rows T1 to T9 from a reading, given only the
+requirements and the plan, of the plan's Scan chains section and mirroring
+paragraph as changed at commit 3d1db53. The main line's flow and plan do not
+carry that change yet (``runs/p13_p16_scan_order.rst``), so the rows name
+what covers them once it returns. Run names are the testbench's ``+test=`` runs.
 
 First reading
 -------------

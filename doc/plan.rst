@@ -312,40 +312,6 @@ has no delay buffer for the routed ECO to lengthen. The trim stage still
 gives the far registers of a slow leaf a copy of its driver, now a leaf
 buffer or a gate copy (10 copies in T11).
 
-Scan chains
-~~~~~~~~~~~
-
-Every flop with a scan twin is swapped for it after the power grid, and the
-chains are stitched by location after global placement: the partition's six
-chains in stripes by latitude, the top's eight shared out among the three
-clock trees in proportion to their flops. The floorplan check reads this
-stitch. A chain never leaves its clock tree, and ASAP7's scan flops have QN
-only, so every hop inverts.
-
-At that point no tree exists, so a hop often joins two leaf nets whose
-clocks differ by tens of ps. In release 1.0.1 that cost 5,791 of the
-partition's 6,619 hold cells and 1,870 of the top's 3,105
-(``runs/hold_cells_1_0_1.rst``). The tree stage therefore stitches the
-chains of each clock again (``flow/scan_order.tcl``), with the same ports
-and the same lengths, once the tree is built and balanced (at the top after
-the delay buffers of bands and leaves) and before any timing repair. Buffers
-that placement repair had put on a hop are removed first. The script orders
-the leaf nets from the latest mean arrival to the earliest, takes the flops
-of each leaf net by nearest neighbour, and fills the chains in port order. A
-hop between leaf nets then launches from the later clock, and a hop inside a
-leaf net sees only that net's own spread. The partition's tree stage has SS
-and FF loaded and orders at FF. The top's tree pass loads SS alone, because
-with FF beside it the divided clocks' latency would be wrong, so it orders at
-SS. The stage reports the hops whose capture is later at a loaded corner, and
-the flow's hold repair, with ``scan_en`` left free, still covers every hop
-in shift at both corners. Every chain stays within one clock tree, so no hop
-needs a lockup latch.
-
-The floorplan check reads the placement-time stitch: every chain complete
-from its scan input to its scan output, and every scan flop on a chain. The
-restitch keeps both, and the scan shift simulation traces every chain of the
-final netlists.
-
 Crossings
 ---------
 
@@ -752,11 +718,7 @@ beside sign-off's; on runs T10, P12 and T11 they agree within 0.01 ps.
 
 A stage is redone when the content of its inputs or settings changes, and
 fails if one of them changes while it runs. At a fixed thread count the
-stages repeat exactly (run R1), with one exception that we found in the
-tools: run at the end of the tree stage, ``optimize_mirroring`` gave one of
-two results from byte-identical databases, while on the saved database in a
-session of its own it gave one result every time. The route stage therefore
-mirrors first, in its fresh session (``runs/hold_cells_1_0_1.rst``).
+stages repeat exactly (run R1).
 
 Estimates and measurements
 --------------------------

@@ -1,7 +1,6 @@
 # Clock tree for clk_core, then setup and hold repair on the propagated clock
 source flow/common.tcl
 source flow/timing.tcl
-source flow/scan_order.tcl
 
 load_stage place
 apply_dont_use
@@ -28,10 +27,6 @@ detailed_placement
 # The SDC is read again with the tree in place, so that every port delay
 # counts from the mean clock arrival at the registers.
 read_timing $::env(SDC_FLOW) placement
-
-restitch_scan_chains
-detailed_placement
-estimate_parasitics -placement
 report_stage cts_tree
 report_corners cts_tree
 report_insertion
@@ -46,6 +41,7 @@ estimate_parasitics -placement
 repair_hold $::env(HOLD_MARGIN)
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
+optimize_mirroring
 check_legal
 connect_supplies
 

@@ -4,16 +4,6 @@ source flow/timing.tcl
 
 load_libraries
 read_db $::env(BUILD_DIR)/cts.odb
-
-# Mirroring
-# Cells are mirrored at the start of this fresh session, not at the end of
-# the tree stage. Run in the tree's own session, optimize_mirroring gave one
-# of two results from byte-identical databases (the top's tree: 9,021 or
-# 9,022 mirrored cells). Run on the saved database, it gave one result every
-# time.
-optimize_mirroring
-check_legal
-
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_timing $::env(SDC_FLOW) placement
 apply_dont_use

@@ -3,7 +3,6 @@
 source flow/common.tcl
 source flow/timing.tcl
 source flow/top_clock.tcl
-source flow/scan_order.tcl
 
 # Each pass loads one corner. With both loaded, OpenSTA gives a divided
 # clock the slow corner's latency up to its divider gate at the fast corner
@@ -498,10 +497,6 @@ report_single cts_tree $corner
 report_insertion_single $corner
 report_leaves
 
-restitch_scan_chains
-detailed_placement
-estimate_parasitics -placement
-
 # Timing repair at SS
 repair_design -slew_margin 10 -cap_margin 10
 puts "clock nets split for slew after repair: [split_slow_clock_nets $::env(CTS_MAX_SLEW)]"
@@ -514,6 +509,7 @@ set_dont_touch [get_nets $direct]
 repair_hold $::env(HOLD_MARGIN)
 unset_dont_touch [get_nets $direct]
 detailed_placement
+optimize_mirroring
 check_legal
 connect_supplies
 

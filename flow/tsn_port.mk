@@ -71,15 +71,12 @@ CTS_CLUSTER_DIAMETER = 30
 # Setup is repaired to 15 ps on estimated wires, because the extracted
 # routing of the reset fan-out came out 9 ps slower than the global route.
 SETUP_MARGIN         = 15
-# Hold is repaired with the error of the placement estimate to spare: on
-# release 1.0.1's routed partition, the estimate read hold at the register
-# pins within 30 ps of failing up to 7.7 ps better than the extracted wires
-# (99th percentile at FF). Flat timing read the partition's worst hold
-# 0.2 ps better than the partition alone, so the hierarchy adds nothing.
-HOLD_MARGIN          = 8
+# The top sees hold inside the partition a few ps worse than the partition
+# alone, so hold is repaired with 10 ps to spare at both corners.
+HOLD_MARGIN          = 10
 STAGE_VARIABLES_cts  = CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
   SETUP_MARGIN HOLD_MARGIN
-EXTRA_INPUTS_cts     = flow/timing.tcl flow/scan_order.tcl
+EXTRA_INPUTS_cts     = flow/timing.tcl
 
 # Routing
 # Signals stop at MAX_ROUTING_LAYER. M1 holds the cell pins and the rails and
@@ -87,8 +84,8 @@ EXTRA_INPUTS_cts     = flow/timing.tcl flow/scan_order.tcl
 MIN_ROUTING_LAYER       = M2
 MIN_CLOCK_ROUTING_LAYER = M4
 ROUTING_ADJUSTMENT      = 0.25
-# The global-route estimate read the same pins up to 15.1 ps better than the
-# extracted wires (99th percentile at FF, release 1.0.1).
+# Extracted hold came out 11 ps worse than at global route (run P5). With
+# 20 ps to spare (run P6) the repair cost 4% of the area, so 15 are kept.
 ROUTE_HOLD_MARGIN       = 15
 STAGE_VARIABLES_route   = MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT SETUP_MARGIN ROUTE_HOLD_MARGIN
 EXTRA_INPUTS_route      = flow/timing.tcl
@@ -100,11 +97,7 @@ EXTRA_INPUTS_route      = flow/timing.tcl
 # ps (one port input 2 ps over the limit in run P10, another 3 ps over after
 # an ECO repaired with 15 ps to spare), so the slew repair keeps 30 ps.
 SCRIPT_eco            = route_eco
-# Hold is repaired twice, because the new routes after the first hold
-# repair can move a port path by more than its margin (run P14: rx_ts[27]
-# to in_ts[27], over +5 ps before and -2.4 ps after at FF, on a 23.6 ps
-# input wire).
-ECO_PASSES            = setup hold hold
+ECO_PASSES            = setup hold
 VIEW_CORNERS_eco      = $(ECO_PASSES)
 ECO_ESTIMATE          = spef
 ECO_SLEW_MARGIN       = 30

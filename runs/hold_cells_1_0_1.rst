@@ -177,10 +177,11 @@ against the extracted slack (positive: the estimate reads better):
 The partition's 99th percentiles at FF, where hold binds, are 7.7 and 15.1
 ps. Flat timing on C4 read the worst hold inside a partition at FF as
 +8.8 ps against the partition's own +8.6 ps, so the hierarchy costs the
-partition nothing that a margin must cover. The partition's tree margin
-(``HOLD_MARGIN``) is therefore 8 ps from now on, and its global-route margin
-stays at 15 ps. The top's estimates are further off (19.9 and 34.8 ps), and
-its margins were not changed.
+partition nothing that a margin must cover. Runs P14 and P15 therefore set
+the partition's tree margin (``HOLD_MARGIN``) to 8 ps and kept its
+global-route margin at 15 ps (``runs/p13_p16_scan_order.rst``). The top's
+estimates are further off (19.9 and 34.8 ps), and its margins were not
+changed.
 
 What the tree stage repeats
 ---------------------------
@@ -214,10 +215,11 @@ C4's ``place.odb`` in a scratch clone of a1c51d9 at 8 threads (runs R6):
 So everything up to the mirroring repeats, memory layout does not decide the
 outcome, and the mirroring repeats when it runs in a session of its own on
 the saved database. The variation lies in state that the session keeps from
-its earlier detailed placements. The flow now mirrors at the start of the
-route stage, in a fresh session, at both levels. The place stage still
-mirrors in its own session; its databases have been byte-identical in every
-build so far (T12, C4, C5).
+its earlier detailed placements. Runs P14 to P16 and T14 mirror at the start
+of the route stage instead, in a fresh session, at both levels (commit
+3d1db53; the main line's flow is still release 1.0.1's). The place stage
+mirrors in its own session too; its databases have been byte-identical in
+every build so far (T12, C4, C5).
 
 Not done here: a repeat of whole builds with the change, and the same
 experiment on a second machine.

@@ -375,6 +375,67 @@ includes the four partitions and the 16 SRAMs as blocks.
      - not reported
      - none at sign-off
      - top sign-off cell area 4,464.5 um2, as C4
+   * - R6
+     - ``iris_tsnt``
+     - a1c51d9 in a scratch clone, 8 threads, C4's ``place.odb``
+     - the tree pass of ``cts`` 12 times, and ``optimize_mirroring`` alone 16
+       times on the database saved before it
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+   * - P13
+     - ``tsn_port``
+     - chains stitched again after the tree, 8 threads
+     - stopped in ``route``
+     - +16.3 (tree stage)
+     - 0
+     - +8.0 (FF, tree stage)
+     - not reached
+     - not reached
+     - not reached
+   * - P14
+     - ``tsn_port``
+     - P13 with a tree hold margin of 8 ps, mirroring at the start of routing
+     - GDS and views
+     - +9.0
+     - 0
+     - -2.4 (FF), -3.7 (SS)
+     - 0
+     - 0
+     - not recorded
+   * - P15
+     - ``tsn_port``
+     - 3d1db53: P14 with a second routed hold pass
+     - GDS and views, sign-off (all but ``record`` passed)
+     - +12.3
+     - 0
+     - +4.2 (FF), +12.7 (SS)
+     - 0
+     - 0
+     - 5184.3
+   * - P16
+     - ``tsn_port``
+     - P15 with clock gates copied beside their registers, scratch clone
+     - GDS and views; power, slack, clocks, electrical and routing checks
+     - +8.9
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - not recorded
+   * - T14
+     - ``iris_tsnt``
+     - 3d1db53 on P15's views, chains stitched again after the tree
+     - stopped in ``trim`` (DRT-1231)
+     - -43.1 (before trim)
+     - -394.2
+     - -13.9 (FF, after ``eco``)
+     - 0
+     - not reached
+     - not recorded
 
 The top's routed runs give the flat timing's setup and hold, with both
 netlists and their SPEF, at SS for setup and FF for hold. T4's setup misses
@@ -417,6 +478,12 @@ Records:
   sign-off runs, the hand-off views and the corrected Liberty comparison.
 * ``c4_release.rst``: the release run of release 1.0.1 (C4), its comparison
   with C2 and T12, the release sign-off runs and the hand-off views.
+* ``hold_cells_1_0_1.rst``: release 1.0.1's hold cells by path and cause,
+  the error of the flow's wire estimates, and the tree stage's mirroring
+  repeats (R6).
+* ``p13_p16_scan_order.rst``: the chains stitched again in leaf order, the
+  measured tree margin, the second hold pass and the gate copies (P13 to
+  P16), and the top built on them (T14).
 * ``mutants_1_0_1.rst``: the eight mutants that survived at release 1.0.1,
   the cases that kill five of them, and why three remain.
 * ``c5_second_machine.rst``: release 1.0.1 built on a second machine (C5),

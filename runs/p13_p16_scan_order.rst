@@ -1,5 +1,5 @@
-Partition runs P13 to P16: scan order by clock leaf, measured margins, gate copies
-==================================================================================
+Runs P13 to P16 and T14: scan order by clock leaf, measured margins, gate copies
+================================================================================
 
 ``runs/hold_cells_1_0_1.rst`` traced 5,823 of the partition's 6,619 hold
 cells to scan hops, stitched by location before the tree existed. Runs P13
@@ -148,16 +148,56 @@ At the tree stage:
      - 585 and 704
      - 261 and 442
 
-Setup did not close. The gate copies' clock pins are one gate delay ahead of
-their registers, so the enable paths' clock-gating checks lost that much::
+The gate copies' clock pins are one gate delay ahead of their registers, so
+the enable paths' clock-gating checks lost that much, and the routed ECO
+left setup at -17.2 ps::
 
     eco_setup slow: setup WNS -17.2 TNS -354.8, hold WNS 15.9 TNS 0.0 ps
     Endpoint: clkgate_42173_17 (rising clock gating-check end-point clocked by clk_core)   -16.01
 
-and hold at FF stood at -4.5 ps after the first hold pass. P16 was not
-adopted. Its enable paths need a repeater tree or a gate copy one level
-higher before this structure can close; the clock-tree power was not
-measured at sign-off.
+The final SLVT swap closed it, and the second hold pass ended at +8.1 ps at
+FF::
 
-Not run: sign-off on P16, a repeat of P15, and the flat timing of P15 with
-a top built on it (run T14 does that).
+    final slow: setup WNS 8.9 TNS 0.0, hold WNS 13.5 TNS 0.0 ps
+
+Sign-off's power check on P16 (``--only power,slack,clocks,electrical,routing``,
+all passed) read 8.640 mW at the workload, 4.483 mW of it in the clock tree,
+against P15's 6.742 and 2.592 mW. Every gate copy's clock pin now sees the
+free-running clock, 473 of them where the 117 gates of P15 stood at the top
+of their subtrees, and the subtree buffers below those gates toggle only
+while their gate is open. Copying the gates beside their registers thus
+trades 1.9 mW of clock power for 40 ps of insertion and a third of the skew,
+and was not adopted. A tree that keeps each gate at the head of its
+registers and trims the buffers below it is the next attempt.
+
+T14: the top on P15
+-------------------
+
+T14 built the top at commit 3d1db53 on P15's views, with its own chains
+stitched again in leaf order at SS and the mirroring moved to the route
+stage. Against release 1.0.1 (C4)::
+
+    scan order: 4405 hops, 333 between leaf nets, 89 with a later capture (worst 1.4 ps, slow), 31519 um of hops, 12 hop buffers removed
+    [INFO RSZ-0032] Inserted 280 hold buffers.     (tree pass at SS; C4: 389)
+    [INFO RSZ-0032] Inserted 1022 hold buffers.    (hold pass at FF; C4: 2458)
+    [INFO RSZ-0032] Inserted 19 hold buffers.      (global route)
+    eco_hold fast: setup WNS 263.5 TNS 0.0, hold WNS -13.9 TNS -75.4 ps     (C4: -6.8)
+    trim_slow_before slow: setup WNS -43.1 TNS -394.2, hold WNS -20.4 TNS -67.3 ps
+
+The trim stage's first detailed route then stopped::
+
+    [ERROR DRT-1231] Pin slope_write\[2\]$_SDFF_PN0_/SI does not have access point
+    Error: route_trim.tcl, 292 DRT-1231
+
+This is the router's known stop on a routed database, on a pin whose net
+the ECO did not touch; the trim stage has no retry that destroys such a
+net's wires and routes again. Neither the retry nor the rest of T14 could be
+run before this record was written, so the top with the new chains has no
+sign-off yet. Because of that, the flow on the main line is release 1.0.1's
+again. Commit 3d1db53 holds the changes of P15 and T14 (``flow/scan_order.tcl``,
+the mirroring in the route stages, ``HOLD_MARGIN`` of 8 ps and the second
+hold pass in ``flow/tsn_port.mk``, and the plan's Scan chains section) for
+the next run, which needs the DRT-1231 retry in ``flow/route_trim.tcl``.
+
+Not run: a whole sign-off on P16, a repeat of P15, and the flat timing of P15 with
+a top built on it.

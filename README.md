@@ -28,6 +28,19 @@ samples them with `scan_en` at 0; the partitions take an early derate of
 10 ps of setup. `runs/c3_second_machine.rst` and `doc/release.rst` give the
 reasons.
 
+**Toward release 1.1.** Work toward release 1.1 cuts hold cells at their
+cause. Release 1.0.1's hold cells are classified in
+`runs/hold_cells_1_0_1.rst` (`make hold-classes`, `make hold-estimate`): 88%
+of the partition's 6,619 sit on scan hops stitched before the clock tree
+existed. Runs P13 to P16 and T14 (`runs/p13_p16_scan_order.rst`, commit
+3d1db53) stitched the chains again after the tree in the order of its
+leaves. The partition of run P15 then passed every sign-off check except
+`record`, with 1,304 hold cells and 30,011 placed cells (release 1.0.1:
+6,619 and 35,110), at 18% more wire and 0.5% more power. The top built on it
+(T14) stopped in its trim stage on a router error (DRT-1231), so those
+changes have no whole sign-off, and the flow on this branch is release
+1.0.1's again.
+
 **Repeated and not repeated.** The partition repeats: run C3 on a second
 machine matched C2 in every sign-off figure (its files were not available to
 compare), and C4 rebuilt it byte for byte as C2 and P12 had here. The top does not repeat exactly, on a second
@@ -90,8 +103,12 @@ run:
   tree stage gave T12 and C4 different layouts on this machine (the first
   difference is one cell more mirrored by `optimize_mirroring`), and on a
   second machine release 1.0's top parted from C2 in its detailed routes
-  (`runs/c3_second_machine.rst`). The cause lies in the tools and was not
-  found; no setting was shown to remove it. The figures of the top are one
+  (`runs/c3_second_machine.rst`). Repeats of the tree pass (R6,
+  `runs/hold_cells_1_0_1.rst`) placed the variation in `optimize_mirroring`
+  run at the end of the tree's own session: on the saved database, in a
+  session of its own, it gave one result 16 times out of 16. The flow that
+  mirrors in a fresh session (commit 3d1db53) has no whole sign-off yet, so
+  the main line still mirrors as release 1.0.1 did. The figures of the top are one
   build's. Between T12 and C4 the top's setup in sign-off read +23.1 and
   +13.4 ps and the flat functional hold at SS +4.0 and +29.6 ps; every
   check passed in both.
