@@ -119,7 +119,7 @@ $(GATED_LIB_DIR)/%.lib: $(LIB_CACHE)/%.lib scripts/gate_lib.awk | $(GATED_LIB_DI
 previous = $(or $(PREVIOUS_$(1)),$(filter-out $(1),$(shell echo $(STAGES) | tr ' ' '\n' | grep -B1 -x $(1))))
 stage_script = flow/$(or $(SCRIPT_$(1)),$(1)).tcl
 stage_inputs = flow/common.tcl $(EXTRA_INPUTS_$(1)) \
-  $(if $(filter synth,$(1)),flow/synth.tcl $(RTL_LIST) $(RTL_FILES),$(call stage_script,$(1)) $(SDC_FLOW))
+  $(if $(filter synth,$(1)),flow/synth.tcl $(RTL_LIST) $(RTL_FILES),$(call stage_script,$(1)) $(SDC_FLOW) $(SDC_INCLUDES))
 
 # Timing views are written in one session a corner.
 stage_command = $(if $(filter synth,$(1)),yosys -c flow/synth.tcl,\

@@ -13,14 +13,8 @@ set_case_analysis 1 [get_ports scan_mode]
 # Every flop takes its scan input and every inferred clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
-# On-chip variation
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
-# The SRAM views are typical only, so they carry twice the derate.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+# On-chip variation and the partitions' early derate, as in every mode
+source constraints/iris_tsnt_derate.sdc
 
 # Port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -80,7 +80,8 @@ view-ratio: $(SLOW_LIBS) $(FAST_LIBS) | $(CHECKS_DIR)
 	VR_CORNER=fast VR_LIBS="$(FAST_LIBS)" VR_ODB=$(CHECK_PART_DIR)/final.odb VR_SPEF=$(CHECK_PART_DIR)/final.spef \
 	  VR_SDC=$(VIEW_RATIO_SDC) VR_OUT=$(CHECKS_DIR)/view_ratio_fast.txt $(OPENROAD) scripts/view_ratio.tcl
 	$(PYTHON) scripts/view_ratio.py --ratio slow=$(CHECKS_DIR)/view_ratio_slow.txt --ratio fast=$(CHECKS_DIR)/view_ratio_fast.txt \
-	  --sdc $(SDC_FLOW) --partition $(CHECK_PARTITION) | tee $(CHECKS_DIR)/view_ratio.log
+	  --sdc flow=constraints/$(CHECK_TOP).sdc $(foreach mode,func shift,--sdc $(mode)=constraints/$(CHECK_TOP)_$(mode).sdc) \
+	  --partition $(CHECK_PARTITION) | tee $(CHECKS_DIR)/view_ratio.log
 
 utilization: | $(CHECKS_DIR)
 	$(PYTHON) scripts/utilization.py --def $(CHECK_PART_DIR)/final.def --top-def $(CHECK_TOP_DIR)/final.def \

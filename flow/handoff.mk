@@ -11,7 +11,7 @@ HANDOFF_FILES := $(HANDOFF_DIR)/$(LEVEL).gds $(HANDOFF_DIR)/$(LEVEL).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(LEVEL)_$(corner).lib) \
   $(HANDOFF_DIR)/$(LEVEL).v $(HANDOFF_DIR)/$(LEVEL).spef \
   $(foreach mode,func shift,$(HANDOFF_DIR)/constraints/$(LEVEL)_$(mode).sdc) \
-  $(HANDOFF_DIR)/constraints/$(LEVEL).sdc
+  $(HANDOFF_DIR)/constraints/$(LEVEL).sdc $(addprefix $(HANDOFF_DIR)/,$(SDC_INCLUDES))
 
 .PHONY: handoff handoff-level handoff-keys handoff-stages handoff-views handoff-pins check-liberty
 
@@ -111,7 +111,8 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES)
 	    "$(LEVEL).spef|fill stage: $(call stage_script,fill), extract_parasitics with $(notdir $(RCX_RULES)), kept by the final stage" \
 	    "constraints/$(LEVEL).sdc|flow constraints, sourced by the functional mode file" \
 	    "constraints/$(LEVEL)_func.sdc|functional mode" \
-	    "constraints/$(LEVEL)_shift.sdc|scan shift mode"; do \
+	    "constraints/$(LEVEL)_shift.sdc|scan shift mode" \
+	    $(foreach include,$(SDC_INCLUDES),"$(include)|sourced by the flow constraints and the mode files"); do \
 	    file=$${entry%%|*}; \
 	    echo "$$file  $$(sha256sum $(HANDOFF_DIR)/$$file | cut -d' ' -f1)  $${entry#*|}"; \
 	  done; \

@@ -4,6 +4,9 @@ DESIGN_NAME      = iris_tsnt
 LEVEL_KIND       = top
 RTL_LIST         = rtl/tsn_port.f rtl/iris_tsnt.f
 SDC_FLOW         = constraints/iris_tsnt.sdc
+# Constraints that the flow SDC and the mode files source; they count in
+# every stage key and go to the hand-off.
+SDC_INCLUDES     = constraints/iris_tsnt_derate.sdc
 ASYNC_INPUTS     = rst_core_n rst_half_n rst_qtr_n
 STAGES           = synth floorplan pins macros pdn scan gplace place cts route eco trim fill final abstract
 MACROS           = fakeram_256x64 fakeram_256x128

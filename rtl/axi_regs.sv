@@ -132,6 +132,7 @@ module axi_regs (
   logic [1:0]  part_port;
   logic        sram_granted;
 
+  logic        exec_valid;
   logic        finish;
   logic        finish_error;
   logic [31:0] finish_data;
@@ -263,6 +264,12 @@ module axi_regs (
   end
 
   // Transfer control
+  // The transfer chosen in IDLE takes place on the EXEC edge, at which its
+  // READY is high, only if its VALID is still high there. A master that
+  // drops VALID before that edge (at its own reset) makes no transfer, and
+  // the slave returns to IDLE without acting.
+  assign exec_valid = op_write ? s_axi_awvalid && s_axi_wvalid : s_axi_arvalid;
+
   always_comb begin
     finish       = 1'b0;
     finish_error = 1'b0;
@@ -273,7 +280,9 @@ module axi_regs (
     top_write    = 1'b0;
     case (state)
       EXEC: begin
-        if (!mapped || (op_write && !op_strobe_ok)) begin
+        if (!exec_valid) begin
+          // no transfer
+        end else if (!mapped || (op_write && !op_strobe_ok)) begin
           finish       = 1'b1;
           finish_error = 1'b1;
         end else if (in_top) begin
@@ -337,16 +346,19 @@ module axi_regs (
           if (ready_flag && s_axi_awvalid && s_axi_wvalid && !(s_axi_arvalid && last_write)) begin
             s_axi_awready <= 1'b1;
             s_axi_wready  <= 1'b1;
-            last_write    <= 1'b1;
             state         <= EXEC;
           end else if (ready_flag && s_axi_arvalid) begin
             s_axi_arready <= 1'b1;
-            last_write    <= 1'b0;
             state         <= EXEC;
           end
         end
         EXEC: begin
-          if (start_part) begin
+          if (exec_valid) begin
+            last_write <= op_write;
+          end
+          if (!exec_valid) begin
+            state <= IDLE;
+          end else if (start_part) begin
             preg_valid <= 1'b1;
             state      <= PART_WAIT;
           end else if (start_sram) begin
@@ -388,8 +400,8 @@ module axi_regs (
   end
 
   // Transfer capture
-  // Address and data are taken when the transfer is chosen. The master holds
-  // them until the ready that follows one cycle later.
+  // Address and data are taken when the transfer is chosen. A master that
+  // keeps VALID high holds them until the ready that follows one cycle later.
   always_ff @(posedge clk_half) begin
     if (state == IDLE) begin
       if (s_axi_awvalid && s_axi_wvalid && !(s_axi_arvalid && last_write)) begin
@@ -421,11 +433,12 @@ module axi_regs (
   end
 
   // Partition access
+  // Address bits 1:0 are ignored, as in every other window.
   always_ff @(posedge clk_half) begin
     if (start_part) begin
       preg_port  <= part_port;
       preg_write <= op_write;
-      preg_addr  <= op_addr[7:0];
+      preg_addr  <= {op_addr[7:2], 2'b00};
       preg_wdata <= op_wdata;
     end
   end

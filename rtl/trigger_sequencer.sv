@@ -39,17 +39,25 @@ module trigger_sequencer (
 );
 
   logic [3:0] level_ports;
+  logic [1:0] judge_level;
+  logic       judge_armed;
   logic match;
   logic fire;
   logic advance;
 
-  assign level_ports = cond_ports[level];
-  assign match   = level_ports[evt_port] && (evt_verdict & cond_mask[level]) == cond_value[level];
-  assign fire    = evt_valid && armed && match && level >= last_level;
-  assign advance = evt_valid && armed && match && level < last_level;
+  // A SEQ_CTRL write acts as a whole. Its last level and rearm apply from
+  // the clk_half edge that writes them, so the clk_qtr edge that takes its
+  // arm judges that edge's event after the write: armed, at level 0, with
+  // the new fields. A cap_rearm on the edge of an event applies after it.
+  assign judge_level = arm_request ? 2'd0 : level;
+  assign judge_armed = arm_request || armed;
+
+  assign level_ports = cond_ports[judge_level];
+  assign match   = level_ports[evt_port] && (evt_verdict & cond_mask[judge_level]) == cond_value[judge_level];
+  assign fire    = evt_valid && judge_armed && match && judge_level >= last_level;
+  assign advance = evt_valid && judge_armed && match && judge_level < last_level;
 
   // Sequencer state
-  // An arm request in the cycle of an event is applied after the event.
   always_ff @(posedge clk_qtr) begin
     if (!rst_n) begin
       level      <= 2'd0;
@@ -60,14 +68,17 @@ module trigger_sequencer (
         fire_count <= fire_count + 8'd1;
       end
 
-      if (arm_request || cap_rearm) begin
+      if (cap_rearm) begin
         level <= 2'd0;
         armed <= 1'b1;
       end else if (fire) begin
         level <= 2'd0;
         armed <= rearm;
       end else if (advance) begin
-        level <= level + 2'd1;
+        level <= judge_level + 2'd1;
+      end else if (arm_request) begin
+        level <= 2'd0;
+        armed <= 1'b1;
       end
     end
   end
@@ -87,7 +98,7 @@ module trigger_sequencer (
       if (evt_valid) begin
         cap_event_port    <= evt_port;
         cap_event_verdict <= evt_verdict;
-        cap_event_level   <= level;
+        cap_event_level   <= judge_level;
         vrd_tag           <= evt_tag;
       end
     end

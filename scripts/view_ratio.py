@@ -10,8 +10,11 @@ derate. The top's derate covers the flat one when
 
     partition early derate <= cell early derate * min(shortest / longest)
 
-over every output and corner. Any row that cannot be read, an output with
-no path, a missing file or a missing derate fails the check.
+over every output and corner. The derate is read from every mode's
+constraints (--sdc MODE=FILE, once a mode), following their 'source' lines,
+and each mode must set it exactly once and to the same value. Any row that
+cannot be read, an output with no path, a missing file, a mode without the
+derate or modes that disagree fail the check.
 """
 import argparse
 import re
@@ -19,6 +22,7 @@ import sys
 
 DERATE = re.compile(r"^\s*set_timing_derate\s+-early\s+([0-9.]+)\s+-cell_delay\s+\$partition_cells\s*$")
 CELLS = re.compile(r"^\s*set\s+partition_cells\s+\[get_lib_cells\s+-quiet\s+\*/(\S+)\]\s*$")
+SOURCE = re.compile(r"^\s*source\s+(\S+)\s*$")
 
 
 class CheckError(Exception):
@@ -52,11 +56,28 @@ def read_ratios(path):
     return rows
 
 
-def read_derate(path, partition):
+def read_lines(path, seen=()):
+    """Lines of an SDC with its 'source' lines replaced by the sourced
+    files' lines; a relative path counts from the project root, as in the
+    flow and in sign-off."""
+    if path in seen:
+        raise CheckError(f"{path}: sourced in a loop")
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
         raise CheckError(f"{path}: {error.strerror}")
+    out = []
+    for line in lines:
+        match = SOURCE.match(line)
+        if match:
+            out.extend(read_lines(match.group(1), seen + (path,)))
+        else:
+            out.append(line)
+    return out
+
+
+def read_derate(path, partition):
+    lines = read_lines(path)
     cells = [m.group(1) for m in map(CELLS.match, lines) if m]
     derates = [float(m.group(1)) for m in map(DERATE.match, lines) if m]
     if cells != [partition]:
@@ -66,15 +87,29 @@ def read_derate(path, partition):
     return derates[0]
 
 
+def read_mode_derates(items, partition):
+    """One derate for every mode, and the same in each"""
+    values = {}
+    for item in items:
+        mode, path = item.split("=", 1) if "=" in item else (item, item)
+        values[mode] = read_derate(path, partition)
+        print(f"mode {mode}: partition early derate {values[mode]:.4f} ({path})")
+    if len(set(values.values())) != 1:
+        raise CheckError("the modes set different partition early derates: "
+                         + ", ".join(f"{mode} {value}" for mode, value in values.items()))
+    return next(iter(values.values()))
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--ratio", action="append", required=True, metavar="CORNER=FILE")
-    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--sdc", action="append", required=True, metavar="MODE=FILE",
+                        help="a mode's constraints; give every mode")
     parser.add_argument("--partition", required=True)
     parser.add_argument("--cell-early", type=float, default=0.95)
     args = parser.parse_args(argv)
     try:
-        derate = read_derate(args.sdc, args.partition)
+        derate = read_mode_derates(args.sdc, args.partition)
         smallest = None
         for item in args.ratio:
             if "=" not in item:

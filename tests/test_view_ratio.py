@@ -78,3 +78,61 @@ def test_sdc_without_derate_fails(tmp_path):
     code, out = run(tmp_path, sdc="set_timing_derate -early 0.95 -cell_delay\n")
     assert code == 1
     assert "partition_cells" in out
+
+
+def run_modes(tmp_path, modes, ratios=RATIOS):
+    (tmp_path / "slow.txt").write_text(ratios)
+    command = [sys.executable, SCRIPT, "--ratio", f"slow={tmp_path / 'slow.txt'}", "--partition", "blk"]
+    for mode, text in modes.items():
+        (tmp_path / f"{mode}.sdc").write_text(text)
+        command += ["--sdc", f"{mode}={tmp_path / (mode + '.sdc')}"]
+    result = subprocess.run(command, capture_output=True, text=True)
+    return result.returncode, result.stdout
+
+
+def test_every_mode_sourcing_one_definition_passes(tmp_path):
+    (tmp_path / "derate.sdc").write_text(SDC % "0.85")
+    source = f"set_timing_derate -early 0.95 -cell_delay\nsource {tmp_path / 'derate.sdc'}\n"
+    code, out = run_modes(tmp_path, {"func": source, "shift": source})
+    assert code == 0, out
+    assert "mode func: partition early derate 0.8500" in out
+    assert "mode shift: partition early derate 0.8500" in out
+
+
+def test_mode_without_derate_fails(tmp_path):
+    # As the shift mode of release 1.0.1: the cells' derates only
+    (tmp_path / "derate.sdc").write_text(SDC % "0.85")
+    code, out = run_modes(tmp_path, {
+        "func": f"source {tmp_path / 'derate.sdc'}\n",
+        "shift": "set_timing_derate -early 0.95 -cell_delay\nset_timing_derate -late 1.05 -cell_delay\n"})
+    assert code == 1
+    assert "shift.sdc: expected one 'set partition_cells" in out
+
+
+def test_modes_that_disagree_fail(tmp_path):
+    code, out = run_modes(tmp_path, {"func": SDC % "0.85", "shift": SDC % "0.80"})
+    assert code == 1
+    assert "different partition early derates" in out
+
+
+def test_missing_sourced_file_fails(tmp_path):
+    code, out = run_modes(tmp_path, {"func": f"source {tmp_path / 'none.sdc'}\n"})
+    assert code == 1
+    assert "none.sdc" in out
+
+
+def test_project_modes_share_the_derate():
+    # The project's own constraints: every top mode sets the partitions'
+    # early derate once, from one file
+    root = os.path.join(os.path.dirname(__file__), "..")
+    sys.path.insert(0, os.path.join(root, "scripts"))
+    import view_ratio
+    here = os.getcwd()
+    os.chdir(root)
+    try:
+        derate = view_ratio.read_mode_derates(
+            [f"{mode}=constraints/iris_tsnt{suffix}.sdc" for mode, suffix in
+             (("flow", ""), ("func", "_func"), ("shift", "_shift"))], "tsn_port")
+    finally:
+        os.chdir(here)
+    assert derate == 0.86
