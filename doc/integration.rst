@@ -223,7 +223,7 @@ pins comes out of these budgets.
    * - scan, functional mode
      - ``scan_in[31:0]``, ``scan_out[31:0]``
      - ``clk_core``
-     - input 40%, 356 ps; output 5%, 44 ps
+     - input 5%, 44 ps; output 5%, 44 ps
    * - scan, shift mode
      - every other input and output
      - ``scan_clk``
@@ -233,9 +233,10 @@ pins comes out of these budgets.
      - static
      - held by case analysis in both modes, so not timed
 
-``scan_out`` keeps only 5% outside in functional mode because nothing samples
-it there. The AXI4-Lite and ``cap_*`` budgets are in periods of the divided
-clocks, whose edges the chip sees through ``half_phase`` and ``qtr_phase``.
+``scan_in`` and ``scan_out`` keep only 5% outside in functional mode because
+nothing samples a scan input or a scan output while ``scan_en`` is low. The
+AXI4-Lite and ``cap_*`` budgets are in periods of the divided clocks, whose
+edges the chip sees through ``half_phase`` and ``qtr_phase``.
 
 Clocks
 ------
@@ -437,16 +438,23 @@ its minimum length, counted in cycles of its own clock.
      - 28.4 ns
 
 At power-up all three should be asserted together for at least 64
-``clk_core`` cycles. That covers every minimum and also clears the divide
-counter, so ``half_phase`` and ``qtr_phase`` start from a known count.
+``clk_core`` cycles, which covers every minimum. The divide counter is cleared
+where the three resets are seen to fall, and the flops that see it (the plain
+stages of the three synchronizers on ``clk_core`` and the edge flag) have no
+reset. With the resets low from the first clock edge the clear therefore rests
+on their power-up state. About one power-up in 128 misses it, and the counter
+then runs on from its power-up value. For ``half_phase`` and ``qtr_phase`` to
+start from a known count, the chip holds one reset high for at least 8
+``clk_core`` cycles with the clock running and then asserts all three
+together.
 
 The AXI4-Lite slave is reset by ``rst_half_n``, and a transfer in progress is
 lost with it. The fabric's reset of this port must therefore be asserted
 together with ``rst_half_n``. While any domain, or any partition's reset
 pipeline, is in reset the slave accepts no transfer, so a master that starts
 one then waits until all domains are out of reset. The slave can still accept
-a transfer up to 6 ``clk_core`` cycles after ``rst_core_n`` falls and up to 10
-after ``rst_half_n`` or ``rst_qtr_n`` falls. ``STATUS`` shows which domains are
+a transfer up to 6 ``clk_core`` cycles after ``rst_core_n`` or ``rst_half_n``
+falls and up to 12 after ``rst_qtr_n`` falls. ``STATUS`` shows which domains are
 ready.
 
 Test

@@ -49,6 +49,9 @@ cycle only, the first cycle in which all three resets are seen asserted on
 ``clk_core``. From 0 the next ``clk_half`` edge is two cycles away and the next
 ``clk_qtr`` edge four, so a clear can lengthen a divided cycle but never shorten
 it. ``half_phase`` and ``qtr_phase`` follow the counter through the clear.
+With the resets low from the first clock edge after power-up, the clear can
+be missed, because the flops that see the resets fall start in an unknown
+state (``doc/integration.rst``, Resets).
 
 Resets
 ------
@@ -89,7 +92,11 @@ A reset of one domain alone has these effects:
   those frames leave with a missing verdict. The gate list selection returns to
   list A and ``gcl_ok`` falls, so every partition gives ``not_established``
   until the next configuration change. The top registers return to their reset
-  values. The SRAM contents are kept.
+  values. The SRAM contents are kept. A change that fires while the top's
+  ``clk_half`` domain is in reset loses its swap. A change armed before such a
+  reset swaps in list B as it stands, because the selection has returned to
+  list A. After the reset, software therefore writes the pending list and arms
+  a change.
 * ``rst_qtr_n`` alone clears the shaper credits and returns the sequencer to
   level 0, disarmed. Events in the ``clk_qtr`` stage are lost and their frames
   leave with a missing verdict.
@@ -97,10 +104,16 @@ A reset of one domain alone has these effects:
 The AXI4-Lite slave accepts no transfer while any of the three domains, or any
 partition's reset pipeline, is in reset. Because each reset passes a
 synchronizer and two plain stages, the slave can still accept a transfer up to
-6 ``clk_core`` cycles after ``rst_core_n`` falls and up to 10 after
-``rst_half_n`` or ``rst_qtr_n`` falls. ``rst_half_n`` is also the reset of
-the AXI4-Lite interface itself: a transfer in progress when it takes effect
-ends without a response, so the fabric must be reset with it. When a core or
+6 ``clk_core`` cycles after ``rst_core_n`` or ``rst_half_n`` falls and up to
+12 after ``rst_qtr_n`` falls. Release passes the same synchronizer and stages.
+A domain leaves reset on the fourth edge of its own clock after its pin rises,
+and the partitions three ``clk_core`` cycles after the core domain. An access
+presented as the pin rises is taken on the 13th or 14th ``clk_core`` edge
+after ``rst_core_n`` or ``rst_half_n`` rises and on the 19th to 22nd after
+``rst_qtr_n`` rises, depending on the phase of the divide counter.
+``rst_half_n`` is also the reset of the AXI4-Lite interface itself: a transfer
+in progress when it takes effect ends without a response, so the fabric must be
+reset with it. When a core or
 ``clk_qtr`` reset, or a partition's reset pipeline, starts while a partition
 register access is outstanding, the access ends with ``SLVERR`` (read data 0),
 and a reply from the partition that arrives afterwards is discarded. Outside a
@@ -172,7 +185,8 @@ mPacket. Because every mPacket carries a preamble and a gap of 20 bytes on
 the wire, first words of consecutive mPackets are at least 7 cycles apart at
 25 Gb/s, and the partition relies on that spacing. The front-end strips the preamble, so the first word of
 an mPacket holds the start delimiter (SMD) in lane 0. A continuation mPacket
-holds its fragment count in lane 1. The bytes that follow are the frame bytes,
+holds its fragment count in lane 1 of its first word, so that word has at
+least two lanes. The bytes that follow are the frame bytes,
 ending with the FCS or the mCRC. The mPacket length is the number of bytes
 after the SMD and, for a continuation, after the fragment count.
 
@@ -208,7 +222,10 @@ The fragment count of a continuation is one of ``0xE6``, ``0x4C``, ``0x7F``,
 ``0xB3`` for counts 0 to 3. The first continuation of a frame has count 0 and
 each following one the next count modulo 4. A continuation belongs to the
 frame that was started with the same index (SMD-C1 to SMD-S1). An express
-mPacket may come between the mPackets of a preemptable frame.
+mPacket may come between the mPackets of a preemptable frame. One preemptable
+frame is open at a time. An SMD-S drops the frame that is open, and that
+frame's continuations then belong to no open frame. A continuation cut short by
+a new first word leaves its frame open.
 
 The CRC is the Ethernet FCS (polynomial ``0x04C11DB7``, reflected, initial
 value all ones, final inversion) over the frame bytes, sent least significant
@@ -216,8 +233,12 @@ byte first. For a preemptable frame it runs over the frame bytes of all its
 mPackets in order, without the mCRCs. An mPacket of a preemptable frame that
 ends with the CRC so far, XORed with ``0x0000FFFF``, ends in an mCRC and is not
 the last of its frame. One that ends with the CRC itself is the last. An
-express mPacket must end with the CRC. A check is made on the last word of
-each mPacket.
+express mPacket must end with the CRC. A verify or respond mPacket ends in an
+mCRC over its own bytes (its CRC XORed with ``0x0000FFFF``), which is checked.
+A check is made on the last word of each mPacket. An mPacket with fewer than
+four bytes after the SMD gets ``fcs_err``. A last word with no first word since
+the partition left reset (the tail of an mPacket cut by a core reset) is a
+local mPacket with ``fcs_err``.
 
 The destination address is frame bytes 0 to 5. When frame bytes 12 and 13 are
 ``0x81``, ``0x00``, the frame is tagged and bytes 14 and 15 hold the priority
@@ -266,7 +287,9 @@ the top and are 0 unless ``path`` is 0.
 
 * local (1): the mPacket is shorter than 64 bytes, has ``rxN_err``, is a
   verify or respond mPacket, has an unknown SMD, or is a continuation that
-  belongs to no open frame. It takes no engine slot.
+  belongs to no open frame. It takes no engine slot. A runt that ends in a
+  correct mCRC leaves its frame open. An mPacket with ``rxN_err`` closes its
+  frame, so a later continuation of that frame belongs to no open frame.
 * continued (2): the mPacket ends in a correct mCRC. It takes no engine slot.
 * engine (0): every other last mPacket of a frame, express or preemptable,
   including one with a CRC error. Its frame is sent to the top as one event,
@@ -299,14 +322,18 @@ to swap the gate lists, copies the admin registers to the operational ones and
 searches its place. It computes ``(tod - base) mod cycle`` by a sequential
 remainder and then steps through the list to the entry that holds ``tod``.
 While it searches, every mPacket gets ``not_established``. With entries of
-16 ns or more, the search ends within 192 + 5 * length ``clk_core`` cycles. The partition also searches again
-after a time step, which is any change of ``tod_ns`` between two cycles other
-than an advance of 0 to 15 ns.
+16 ns or more, the search ends within 192 + 5 * length ``clk_core`` cycles,
+counted from ``gcl_ok`` being high. The partition also searches again after a
+time step, which is any change of ``tod_ns`` between two cycles other than an
+advance of 0 to 15 ns. A search waits while ``gcl_ok`` is low, because no list
+entry can be read, so after a time step with ``gcl_ok`` low the partition stays
+searching (``GATE_STATUS`` bit 3 set) until the next swap.
 
 After the search the partition keeps the start time and gate states of the
 current entry and the four entries before it (across cycle boundaries, but not
 before the change). An mPacket is checked at the time that its first word is
-sampled: its timestamp is looked up among the kept entries. A timestamp before
+sampled: its timestamp is looked up among the kept entries, and ``GATE_CTRL``
+bit 0 and ``gcl_ok`` are taken as they are then. A timestamp before
 the oldest kept start gives ``not_established``. A timestamp later than the
 current time of day is judged by the current entry. When the gate check is
 disabled (``GATE_CTRL`` bit 0 low), bits 1 and 2 are always 0.
@@ -325,9 +352,10 @@ For each event the engine forms a 64-bit key ``{4'b0, vid[11:0], da[47:0]}``
 and two indexes. ``h1`` is the XOR of the key's eight bytes. ``h2`` is the XOR
 of the eight bytes after byte i is rotated left by i bits (byte 0 unchanged,
 byte 7 by 7). The stream table entry at an index holds the tag
-(``[47:0]`` address, ``[59:48]`` VLAN ID) and ``[60]`` valid. The lookup hits
-at ``h1`` if that entry is valid and its tag equals the key, else at ``h2``
-under the same rule, else it misses and ``stream_miss`` is set.
+(``[47:0]`` address, ``[59:48]`` VLAN ID) and ``[60]`` valid. ``da[7:0]``
+holds frame byte 0 (lane order), and so do bits 7:0 of the key and of the tag.
+The lookup hits at ``h1`` if that entry is valid and its tag equals the key,
+else at ``h2`` under the same rule, else it misses and ``stream_miss`` is set.
 
 .. list-table:: Stream state entry (128 bits)
    :header-rows: 1
@@ -406,8 +434,9 @@ level L+1, or, at the last level, fires: the frame gets the trigger mark,
 ``cap_trigger`` pulses for one ``clk_qtr`` cycle, the fire count advances and
 the sequencer returns to level 0, armed again only if ``SEQ_CTRL.rearm`` is
 set. ``cap_rearm`` and a write of ``SEQ_CTRL`` with bit 0 set arm it at level
-0. When an event and an arm meet in one ``clk_qtr`` cycle, the event is judged
-with the old state and the arm then takes effect. A level above
+0. An event on the ``clk_qtr`` edge of a ``cap_rearm`` is judged with the old
+state before the arm takes effect, and one on the edge that takes a
+``SEQ_CTRL`` arm is judged after it. A level above
 ``SEQ_CTRL.last``, left by a rewrite of ``SEQ_CTRL``, counts as the last level.
 Every event leaves through ``cap_event_*`` with its port, verdict and the
 level before it.
@@ -416,10 +445,15 @@ Registers
 ---------
 
 The AXI4-Lite slave is on ``clk_half``, with a 16-bit byte address and 32-bit
-data. It handles one transfer at a time. A write needs ``s_axi_wstrb`` all
-ones, else it gets ``SLVERR`` and changes nothing. Writes to read-only fields
-and to the operational gate lists are ignored. An address in no row below
-(``0x1400`` to ``0x1FFF`` and ``0xC000`` upwards) gets ``SLVERR`` and reads 0.
+data. It handles one transfer at a time. It chooses a transfer on a
+``clk_half`` edge that sees its VALID signals high and raises READY for the
+next edge, and it carries the transfer out on that edge only if the VALID
+signals are still high there. A master that drops VALID before that edge (as
+at its own reset, asserted with ``rst_half_n``) makes no transfer. A write
+needs ``s_axi_wstrb`` all ones, else it gets ``SLVERR`` and changes nothing.
+Writes to read-only fields and to the operational gate lists are ignored. An
+address in no row below (``0x1400`` to ``0x1FFF`` and ``0xC000`` upwards) gets
+``SLVERR`` and reads 0.
 Unlisted offsets inside the top register window read 0 and ignore writes.
 Address bits 1:0 are ignored.
 
@@ -440,6 +474,10 @@ Address bits 1:0 are ignored.
      - pending gate list of port p, entry i, two words
    * - ``0xA000 + 0x800 * p + 8 * i``
      - operational gate list of port p, entry i, two words, read only
+
+The SRAMs are not cleared at power-up. Software writes every stream table
+entry, and the stream state and pending gate list entries that it uses, before
+traffic.
 
 An SRAM entry is read or written as 32-bit words, lowest bits at the lowest
 address. A write to any word but the highest of an entry goes to a staging
@@ -478,10 +516,14 @@ write the words of one entry without SRAM writes to other entries between them.
      - local mPackets reported with port p's events; a write sets it
    * - ``0x0020``
      - ``SEQ_CTRL``
-     - [0] arm, [1] rearm, [3:2] last level
+     - [0] arm, [1] rearm, [3:2] last level. A write with bit 0 set arms the
+       sequencer, and one with bit 0 clear does not disarm it. Bit 0 reads as
+       written.
    * - ``0x0024``
      - ``SEQ_STATUS``
-     - [1:0] level, [2] armed, [15:8] fire count; read only
+     - [1:0] level, [2] armed, [15:8] fire count; read only. It shows the
+       sequencer's own state, which a ``clk_half`` reset leaves as it is. Only
+       ``rst_qtr_n`` clears it, to level 0, disarmed, fire count 0.
    * - ``0x0040 + 4 * L``
      - ``SEQ_COND[L]``
      - [3:0] port mask, [15:8] verdict mask, [23:16] verdict value
@@ -658,8 +700,9 @@ and it is the edge on which the list selection changes.
      - outcome
    * - AXI write (``s_axi_awvalid`` and ``s_axi_wvalid`` both high) and AXI
        read waiting together
-     - They take turns, the write first after a reset. A write is taken only
-       in a cycle in which address and data are both valid.
+     - The kind not granted last goes first, and the write goes first after a
+       reset. A write is taken only in a cycle in which address and data are
+       both valid.
    * - Lower words of two entries written through the staging register
      - Each write replaces that word of the one staging register, so an entry
        gets the lower words written last in any window.
@@ -674,10 +717,16 @@ and it is the edge on which the list selection changes.
        mPackets
      - The written value stands and that event's local mPackets are not
        added. A read on that edge returns the value before the addition.
-   * - Sequencer arm (``cap_rearm`` or ``SEQ_CTRL`` bit 0) and an event on one
-       ``clk_qtr`` edge
+   * - ``cap_rearm`` and an event on one ``clk_qtr`` edge
      - The event is judged with the old state, so it can advance the level or
        fire and be counted. The arm then takes effect, at level 0.
+   * - ``SEQ_CTRL`` written with bit 0 set, and an event on the ``clk_qtr``
+       edge that takes the arm (the first after the write)
+     - A ``SEQ_CTRL`` write acts as a whole. Its last level and rearm bits
+       apply from the ``clk_half`` edge that writes them, so the event is
+       judged after the write, armed, at level 0, with the new fields. It can
+       advance the level or fire, and ``cap_event_level`` shows level 0. A
+       ``cap_rearm`` on the same edge then arms the sequencer at level 0.
    * - ``SEQ_COND[L]`` or ``SEQ_CTRL`` written on the ``clk_qtr`` edge that
        judges an event
      - The event is judged with the old values.
@@ -695,6 +744,10 @@ and it is the edge on which the list selection changes.
        leave the list that was operational before the first change in use. To
        avoid this, software does not write ``CONFIG_CHANGE`` while a change is
        armed and its change time is near.
+   * - ``ADMIN_BASE``, ``ADMIN_CYCLE``, ``ADMIN_LENGTH`` or ``CHANGE_TIME``
+       written in the cycle in which an armed change fires
+     - The change copies each written ``ADMIN_*`` word with its old or its new
+       value. A ``CHANGE_TIME`` write in that cycle does not stop the change.
    * - Events of several ports at the collector
      - Oldest first, ties in port order.
 
@@ -745,7 +798,8 @@ All on ``clk_qtr``.
      - meaning
    * - ``cap_trigger``
      - out
-     - one ``clk_qtr`` cycle when the sequencer fires
+     - one ``clk_qtr`` cycle when the sequencer fires, in the cycle of the
+       firing event's ``cap_event_valid``
    * - ``cap_event_valid``
      - out
      - one ``clk_qtr`` cycle per event
@@ -864,7 +918,9 @@ top interface is:
    * - ``vrd_valid``
      - in
      - 1
-     - verdict, one cycle
+     - verdict, one cycle. It reaches the last word sampled at edge k only if
+       the partition samples it by edge k+44, and a later one leaves that
+       mPacket with ``path`` 3.
    * - ``vrd_tag``
      - in
      - 4

@@ -151,11 +151,12 @@ waits up to 4 cycles for the next slot and then 12 for the three ahead of it.
 The shaper takes two ``clk_qtr`` stages, because the credit update did not fit
 in one ``clk_qtr`` period (a multiply, a 43-bit add, a compare and a subtract
 in series). This table, which rounds every wait up, then leaves no margin. By
-construction the RTL registers the verdict at the partition boundary at k+44
-at the latest, where k is the edge that sampled the last word, and the merge
-at k+45 reads it, so one cycle is left. A verdict that still misses the merge
-stage gives the frame ``path`` 3, and its sequence tag keeps it from being
-paired with the next frame.
+construction the partition samples the verdict into its boundary register at
+edge k+44 at the latest, where k is the edge that sampled the last word, and
+k+44 is also the last edge from which the verdict reaches that word in the
+merge stage at k+46. A verdict that the partition samples later gives the
+frame ``path`` 3, and its sequence tag keeps it from being paired with the
+next frame.
 
 Event rate
 ----------

@@ -1975,6 +1975,7 @@ def reset_all():
 sys.modules.setdefault("gen_cases", sys.modules[__name__])
 import fault_runs_port  # noqa: E402,F401
 import fault_runs_gate  # noqa: E402,F401
+import fault_runs_axi  # noqa: E402,F401
 
 
 def main():

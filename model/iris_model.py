@@ -766,7 +766,7 @@ class Model:
     # AXI4-Lite
 
     def axi(self, op, cycle):
-        addr = op.addr
+        addr = op.addr & ~3
         write = op.kind in ("write", "write_reset", "write_half")
         if write and op.strb != 0xF:
             return 2, 0

@@ -56,8 +56,8 @@ load_ff = 5
 
 # Runs aimed at single faults
 # The bench holds at most twelve runs, all taken by the cases above, so these
-# three cases run as a second bench of the same top. They count for the bench
-# and mutants checks, though not under the release bars.
+# cases run as a second bench of the same top. They count for the bench and
+# mutants checks, though not under the release bars.
 [[extra_bench]]
 top = "iris_tsnt_tb"
 files = [
@@ -79,4 +79,5 @@ files = [
   "tb/iris_tsnt_tb.sv"
 ]
 inc = ["tb"]
-plusargs = ["+test=gate_landing_wrap", "+test=counter_carry", "+test=vlan_lookalike"]
+plusargs = ["+test=gate_landing_wrap", "+test=counter_carry", "+test=vlan_lookalike",
+            "+test=unaligned_registers"]

@@ -158,6 +158,24 @@ lock,design,bench,coverage,mutants` on both levels, the flow of `tsn_port`
 through global placement with the floorplan check, synthesis of the top, and
 `signoff run --early` on both levels. It took under 10 minutes on 15 cores.
 
+Besides the bench's twelve runs and the three single-fault cases of the second
+bench, these tests cover rules that release 1.0.1 broke:
+
+* `tests/cases/unaligned_registers` (second bench): reads and writes with
+  address bits 1:0 not 0 in every window, the partition registers and
+  counters of all four ports included.
+* `tests/test_directed_tb.py::test_withdrawn_access` (`tb/directed_tb.sv`,
+  Icarus): a write to a partition register or to the highest word of a
+  stream table entry, and a read, whose VALID falls with `rst_half_n` after
+  the slave raised READY make no transfer and get no response.
+* `test_arm_sweep`: a `SEQ_CTRL` write swept across one port-0 event, which
+  is judged either before the write or after it, and after the write's
+  response with the new last level.
+* `test_power_up_clears_divide_counter`, a strict expected failure: from a
+  power-up with the edge flag at 1 and all three resets seen asserted from
+  the first cycle, the divide counter is not cleared, so `half_phase` and
+  `qtr_phase` keep the count that the counter started with.
+
 `make signoff` rebuilds both levels to their hand-off views (partition first,
 then the top on the partition's views), writes the top's bump feed points,
 and then runs every check, continuing past failures: the sign-off command on
