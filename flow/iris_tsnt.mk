@@ -181,8 +181,17 @@ TRIM_CLOCK_SLEW       = 55
 TRIM_SLEW_MARGIN      = 10
 TRIM_SETUP_MARGIN     = 10
 TRIM_HOLD_MARGIN      = 10
+# Leaves of the top's clk_core registers more than 20 ps ahead of their mean
+# are delayed. The port registers must stay within 44 ps of their mean and
+# the domain within 100 ps of skew, against which run C6 had 56 and 104 ps
+# with leaves up to 50 ps early.
+TRIM_LEAF_TOLERANCE   = 20
+# The flat mean arrival of scan_clk stood 57 ps before this level's at SS in
+# run C6, so the AXI4-Lite and cap_rearm inputs repair their shift-mode hold
+# against a mean 60 ps earlier.
+TRIM_SCAN_INPUT_HOLD  = 60
 STAGE_VARIABLES_trim  = TRIM_PASSES TRIM_CLOCK_SLEW TRIM_SLEW_MARGIN TRIM_SETUP_MARGIN TRIM_HOLD_MARGIN TRIM_SHIFT_SDC SHIFT_FAST_LIBS RCX_RULES \
-  MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT
+  MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT TRIM_LEAF_TOLERANCE TRIM_SCAN_INPUT_HOLD CTS_DELAY_BUFFER
 TRIM_SHIFT_SDC        = constraints/iris_tsnt_shift.sdc
 EXTRA_INPUTS_trim     = flow/timing.tcl $(TRIM_SHIFT_SDC) scripts/gate_lib.awk
 

@@ -97,6 +97,109 @@ foreach inst [$block getInsts] {
   }
 }
 if {$pass eq "slow"} {
+  # Early clk_core leaves
+  # The tree builder can hang a few leaves of the top's clk_core registers
+  # next to the root (run C6: the tx1 and link registers beside the root mux
+  # at 490 ps at SS, tx0's at 592 ps, so 104 ps of skew and 56 ps of port
+  # skew). A leaf more than TRIM_LEAF_TOLERANCE ahead of the mean of the
+  # top's clk_core registers gets delay buffers ahead of its driver. A delay
+  # buffer beside its driver adds 18 to 20 ps at SS (run C6's band buffers).
+  set leaves {}
+  set all {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    if {$clock ne "clk_core"} continue
+    dict for {pin corners} $pins {
+      if {![dict exists $corners slow]} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[[$iterm getInst] getMaster] getName] in [concat $::env(MACROS) $::env(PARTITION_BLOCK)]} continue
+      set value [expr {[dict get $corners slow] * 1e12}]
+      dict lappend leaves [[$iterm getNet] getName] $value
+      lappend all $value
+    }
+  }
+  if {![llength $all]} { flow_error "no clk_core register arrivals at SS" }
+  set target [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set padded 0
+  dict for {name values} $leaves {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set lag [expr {$target - $mean}]
+    if {$lag <= $::env(TRIM_LEAF_TOLERANCE)} continue
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] } }
+    if {$driver eq ""} { flow_error "no driver on the leaf net $name" }
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set box [$driver getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set count [expr {max(1, int(round($lag / 19.0)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -load_pins [list [$driver getName]/$input] -buffer_cell $::env(CTS_DELAY_BUFFER) \
+        -location [list $x $y] -buffer_name clktrim_ -net_name clk_trim_
+      incr padded
+    }
+    puts [format "clock leaf %s: %d registers at %.1f ps, %d delay buffers" $name [llength $values] $mean $count]
+  }
+  puts [format "clk_core top registers at SS: mean %.1f ps, %d delay buffers ahead of early leaves" $target $padded]
+
+  # Constant outputs
+  # Synthesis drives each constant output through a buffer from one tie
+  # cell, and the placer can leave the buffers beside the tie, far from
+  # their ports (run C6: four buffers 280 um from their pins, 397 ps of slew
+  # at SS). Such a buffer moves beside its port, with a tie cell of its own.
+  set core [$block getCoreArea]
+  set row [expr {[ord::microns_to_dbu 0.27]}]
+  set ties 0
+  set old_ties {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    set drivers [lmap term [[$bterm getNet] getITerms] { if {[$term getIoType] eq "OUTPUT"} { set term } else continue }]
+    if {[llength $drivers] != 1} continue
+    set buffer [[lindex $drivers 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set input [$buffer findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    set tie_net [$input getNet]
+    set tie_terms [lmap term [$tie_net getITerms] { if {[$term getIoType] eq "OUTPUT"} { set term } else continue }]
+    if {[llength $tie_terms] != 1} continue
+    set tie [[lindex $tie_terms 0] getInst]
+    if {![string match TIE* [[$tie getMaster] getName]]} continue
+    set pin_box [$bterm getBBox]
+    set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    lassign [$buffer getLocation] bx by
+    if {abs($bx - $px) + abs($by - $py) < [ord::microns_to_dbu 20]} continue
+    set px [expr {min(max($px, [$core xMin] + 4 * $row), [$core xMax] - 4 * $row)}]
+    set py [expr {min(max($py, [$core yMin] + 4 * $row), [$core yMax] - 4 * $row)}]
+    set new_tie [odb::dbInst_create $block [$tie getMaster] "tietrim_$ties"]
+    set new_net [odb::dbNet_create $block "tie_trim_$ties"]
+    [$new_tie findITerm [[[lindex $tie_terms 0] getMTerm] getName]] connect $new_net
+    $input disconnect
+    $input connect $new_net
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    $new_tie setLocation [expr {$px + 2 * $row}] $py
+    $new_tie setPlacementStatus PLACED
+    dict set old_ties [$tie getName] 1
+    incr ties
+    puts "constant output [$bterm getName]: [$buffer getName] beside its pin, with a tie cell of its own"
+  }
+  foreach name [dict keys $old_ties] {
+    set tie [$block findInst $name]
+    set loads 0
+    foreach iterm [$tie getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getIoType] ne "OUTPUT"} continue
+      foreach term [$net getITerms] { if {[$term getIoType] eq "INPUT"} { incr loads } }
+      incr loads [llength [$net getBTerms]]
+      if {$loads == 0} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+      }
+      break
+    }
+  }
+
   # Register clock pins
   # A leaf net of the tree can reach a few registers far from the rest
   # (run T5: 17 registers 47 um to either side of their leaf buffer, 69 ps
@@ -197,6 +300,17 @@ if {$pass eq "slow"} {
   repair_design -slew_margin $::env(TRIM_SLEW_MARGIN) -cap_margin 10
   puts "signal slew violations at SS before the repair: $before"
   repair_timing -setup -setup_margin $::env(TRIM_SETUP_MARGIN) -repair_tns 100
+
+  # AXI4-Lite and capture-controller inputs in shift
+  # Their hold counts from the mean arrival of scan_clk. In the flat design
+  # that mean counts the partitions' registers and read 57 ps earlier at SS
+  # than this level's own (run C6: 500.2 against 556.9 ps), where the flat
+  # shift-mode hold missed by 2.9 ps, so their hold is repaired here against
+  # the earlier mean.
+  set outside [at_mean_arrival scan_clk]
+  set_input_delay {*}$outside -min [expr {-$::env(TRIM_SCAN_INPUT_HOLD)}] -add_delay \
+    [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready
+      s_axi_araddr* s_axi_arvalid s_axi_rready cap_rearm}]
   repair_hold $::env(TRIM_HOLD_MARGIN)
 }
 

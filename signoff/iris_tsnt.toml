@@ -52,6 +52,11 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the AXI4-Lite slave answers only OKAY or SLVERR, so bit 0 of each response is 0"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "address bits 1:0 are ignored in every register and SRAM window, the partition windows included"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_half_n", "rst_qtr_n"]
