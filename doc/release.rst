@@ -1,6 +1,95 @@
 Iris-TSNT releases
 ==================
 
+Release 1.0.2
+-------------
+
+Release 1.0.2 is the block as run C6 built it in a fresh clone with an
+empty build folder and the pinned thread count of 8, at commit e47f076
+(``runs/c6_release.rst``). Its partition and the top's stages up to the
+routed ECO were built at earlier commits with the same stage inputs, and
+``make handoff-keys`` shows every stage current. The partition's RTL and
+layout are those of release 1.0.1. The top's RTL and constraints and one check changed, and the
+top was laid out again by the same stage scripts.
+
+What changed
+~~~~~~~~~~~~
+
+* The top forms the partition register address as ``{addr[7:2], 2'b00}``
+  (``rtl/axi_regs.sv``). Address bits 1:0 reached the partitions, whose
+  decode reads the whole byte, so an unaligned address in a partition
+  window read 0 and lost its write.
+* The AXI4-Lite slave carries a chosen transfer out only if its VALID
+  signals are still high on the edge at which it holds READY high, and
+  returns to idle otherwise (``rtl/axi_regs.sv``). A write whose master
+  dropped VALID at a ``clk_half`` reset, before any handshake, was made.
+* A ``SEQ_CTRL`` arm is applied ahead of the event on the ``clk_qtr`` edge
+  that takes it, so that edge judges its event after the write, armed at
+  level 0 with the new fields (``rtl/trigger_sequencer.sv``). The event was
+  judged with the new last level and the old level, and the arm then threw
+  its advance away.
+* Every mode of the top sources one derate file,
+  ``constraints/iris_tsnt_derate.sdc``, so the shift mode gets the
+  partitions' early derate of 0.86 as well. ``make view-ratio`` reads every
+  mode's constraints and fails on a mode without the derate, as on release
+  1.0.1's shift file. The shift-mode hold at the top of release 1.0.1 was
+  timed with 0.95 on the partitions and was optimistic on their outputs.
+
+The new layout needed three repairs in the top's trim stage
+(``flow/route_trim.tcl``). Leaves of the top's ``clk_core`` registers more
+than 20 ps ahead of their mean get delay buffers, because the first build
+had tx1's output registers 56 ps ahead of the port registers' mean, against
+44.45 ps allowed. Constant-output buffers that stand far from their pins
+move beside them with tie cells of their own, because the first build had
+four of them 280 um away at 397 ps of slew. The AXI4-Lite and ``cap_rearm``
+inputs repair their shift-mode hold against a ``scan_clk`` mean 60 ps
+earlier than the top's own, as the flat design counts it, because the first
+build missed flat shift-mode hold at SS by 2.9 ps. The address bits 1:0
+that every window ignores are listed as unread inputs in
+``signoff/iris_tsnt.toml``.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - checks
+     - setup (SS)
+     - hold (SS, FF)
+     - IR drop
+   * - ``tsn_port``
+     - SIGNOFF PASS
+     - 28 passed
+     - +13.2 ps
+     - +11.5 ps, +8.6 ps
+     - 0.32%
+   * - ``iris_tsnt``
+     - SIGNOFF PASS
+     - 31 passed
+     - +17.3 ps (flat +5.3 ps)
+     - +14.2 ps, +9.4 ps, the same in shift (flat +18.8 ps, +8.8 ps; in
+       shift +21.6 ps, +8.8 ps)
+     - 2.04%
+
+Both levels also pass with the release bars. The project's own checks of C6
+all pass: flat timing in both modes at SS and FF, clock insertion, skew and
+crossing skew (``clk_core`` skew 99.3 ps against 100 ps), SLVT share
+(1.31%), utilization and channel width, the view ratio in every mode, scan
+shift through all 32 chains of both final netlists, and the four-state
+reset simulation. ``runs/c6_release.rst`` holds the figures beside C4's.
+
+The divide counter's clear at power-up is not mended. With the resets low
+from the first clock edge, the state of its unreset flops after power-up can
+equal their state later in a long reset, after the clear, so no logic
+without a power-on reset can clear in the first cycle from every power-up
+state. The integration notes give the reset sequence that makes sure of the
+clear, and ``tests/test_directed_tb.py`` keeps the case as a strict expected
+failure.
+
+
 Release 1.0.1
 -------------
 

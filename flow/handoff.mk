@@ -128,7 +128,7 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES)
 # Every netlist port is a pin of each timing view.
 handoff-pins: $(HANDOFF_DIR)/$(LEVEL).v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(LEVEL)_$(corner).lib)
 	$(PYTHON) scripts/check_liberty.py pins --netlist $(HANDOFF_DIR)/$(LEVEL).v --top $(LEVEL) \
-	  $(if $(shell grep -l constant_output signoff/$(LEVEL).toml 2>/dev/null),--constants signoff/$(LEVEL).toml) \
+	  $(if $(shell grep -l -e constant_output -e unread_input signoff/$(LEVEL).toml 2>/dev/null),--constants signoff/$(LEVEL).toml) \
 	  --liberty $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(LEVEL)_$(corner).lib) \
 	  | tee $(HANDOFF_DIR)/pins.log
 

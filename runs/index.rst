@@ -436,17 +436,39 @@ includes the four partitions and the 16 SRAMs as blocks.
      - 0
      - not reached
      - not recorded
+   * - T15
+     - ``iris_tsnt``
+     - 938bc3b (mended RTL and shift-mode derate), fresh clone, 8 threads
+     - sign-off: structure, electrical and clocks failed; flat shift hold and
+       ``clk_core`` skew missed
+     - +19.6
+     - 0
+     - +9.3 (FF)
+     - 0
+     - none
+     - 4513.0
+   * - C6
+     - both
+     - e47f076 in T15's clone (partition from b490496), the top's trim stage
+       and the stages after it built again, 8 threads
+     - both levels to GDS and views, whole sign-off runs, every check;
+       release 1.0.2
+     - +17.3 (flat +5.3)
+     - 0
+     - +9.4 (FF; flat +8.8)
+     - 0
+     - none at sign-off
+     - 4518.7
 
 The top's routed runs give the flat timing's setup and hold, with both
 netlists and their SPEF, at SS for setup and FF for hold. T4's setup misses
 are the scan output paths, which T5's functional SDC gives 5% outside.
 
 ``signoff.csv`` is written by ``signoff run ... --record``. The partition's
-rows come from run P12 (equal to C2's and C4's) and the top's from run C4,
-all of which read ``SIGNOFF PASS``; a whole run compares its main figures
-with them. C4's own sign-off runs passed that comparison against the rows
-of T11 that the file held before, and a ``--record`` run of the top on C4
-then wrote its rows.
+rows and the top's come from ``--record`` runs on C6, whose whole sign-off
+runs read ``SIGNOFF PASS`` and passed that comparison against C4's rows,
+which the file held before. A whole run compares its main figures with
+them.
 
 Records:
 
@@ -486,6 +508,8 @@ Records:
   P16), and the top built on them (T14).
 * ``mutants_1_0_1.rst``: the eight mutants that survived at release 1.0.1,
   the cases that kill five of them, and why three remain.
+* ``c6_release.rst``: release 1.0.2 (C6), the top's first build on the
+  mended RTL (T15), what failed there and the trim stage's repairs.
 * ``c5_second_machine.rst``: release 1.0.1 built on a second machine (C5),
   with the figures reported from there beside C4's.
 * ``c3_second_machine.rst``: release 1.0 built on a second machine (C3),
@@ -495,8 +519,8 @@ Records:
 
 Pictures: ``tsn_port_place.png`` (P3) and ``iris_tsnt_place.png`` (T1),
 made by ``make image``; ``iris_tsnt_units.png``, ``iris_tsnt_clock.png``,
-``iris_tsnt_small.png`` (C4), ``tsn_port_units.png`` and
-``tsn_port_clock.png`` (P12, equal to C4's), copies of what ``make images`` writes from the
+``iris_tsnt_small.png`` (C6), ``tsn_port_units.png`` and
+``tsn_port_clock.png`` (C6, byte for byte those of P12 and C4), copies of what ``make images`` writes from the
 final DEF files: standard cells coloured by unit (cells without a unit in
 their name take the unit of their nearest named neighbours in the netlist),
 macros and partitions as named outlines, and each clock net as a star from

@@ -222,7 +222,9 @@ def netlist_ports(path, top):
     return ports
 
 
-def constant_outputs(path):
+def arcless_ports(path):
+    """Ports that the sign-off configuration lists as constant outputs or as
+    inputs that nothing reads"""
     try:
         with open(path, "rb") as handle:
             configuration = tomllib.load(handle)
@@ -230,21 +232,22 @@ def constant_outputs(path):
         raise CheckError(f"{path}: {error}")
     names = set()
     for entry in configuration.get("allow", []):
-        if entry.get("what") == "constant_output":
+        if entry.get("what") in ("constant_output", "unread_input"):
             names.update(entry.get("names", []))
     if not names:
-        raise CheckError(f"{path}: no constant_output allowance")
+        raise CheckError(f"{path}: no constant_output or unread_input allowance")
     return names
 
 
 def check_pins(arguments):
     ports = netlist_ports(arguments.netlist, arguments.top)
     supplies = set(arguments.supply)
-    # Outputs held constant have no arcs by nature.
-    constants = constant_outputs(arguments.constants) if arguments.constants else set()
+    # Outputs held constant and inputs that nothing reads have no arcs by
+    # nature.
+    constants = arcless_ports(arguments.constants) if arguments.constants else set()
     unknown = constants - {name for _, name in ports}
     if unknown:
-        raise CheckError(f"constant outputs not in the netlist: {' '.join(sorted(unknown))}")
+        raise CheckError(f"constant outputs or unread inputs not in the netlist: {' '.join(sorted(unknown))}")
     failed = False
     print(f"{arguments.top}: {len(ports)} port bits in {arguments.netlist}")
     for path in arguments.liberty:

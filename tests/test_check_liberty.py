@@ -247,7 +247,26 @@ def test_constant_bits_need_no_arcs(tmp_path):
     write_constants(constants, ["data[0]", "other"])
     result = run(*arguments)
     assert result.returncode != 0
-    assert "constant outputs not in the netlist: other" in result.stderr + result.stdout
+    assert "constant outputs or unread inputs not in the netlist: other" in result.stderr + result.stdout
+
+
+def test_unread_inputs_need_no_arcs(tmp_path):
+    view = tmp_path / "blk_slow.lib"
+    view.write_text(VIEW.format(corner="slow", setup_rise="0"))
+    netlist = tmp_path / "blk.v"
+    netlist.write_text(NETLIST)
+    allowed = tmp_path / "blk.toml"
+    arguments = ["pins", "--netlist", str(netlist), "--top", "blk", "--liberty", str(view), "--constants", str(allowed)]
+    allowed.write_text('[[allow]]\nwhat = "unread_input"\nnames = ["data[0]", "data[1]"]\nreason = "ignored"\n')
+    assert run(*arguments).returncode == 0
+    allowed.write_text('[[allow]]\nwhat = "unread_input"\nnames = ["data[1]"]\nreason = "ignored"\n')
+    result = run(*arguments)
+    assert result.returncode == 1
+    assert "ports without timing arcs: data" in result.stdout
+    allowed.write_text('[[allow]]\nwhat = "unread_port"\nnames = ["data[0]", "data[1]"]\nreason = "ignored"\n')
+    result = run(*arguments)
+    assert result.returncode != 0
+    assert "no constant_output or unread_input allowance" in result.stderr + result.stdout
 
 
 def test_inner_clock_compared_with_its_port(tmp_path):

@@ -11,22 +11,32 @@ the shared logic and 16 SRAMs.
 
 ![routed top: the four partitions on the west, the logic strip coloured by unit, the SRAM columns on the east](runs/iris_tsnt_small.png)
 
-**Release 1.0.1** (`doc/release.rst`) is run C4: `make signoff` in a fresh
-clone of commit 12264d9 with an empty build folder and 8 threads, which took
-2 h 54 min. Both levels read `SIGNOFF PASS` there, also with the release
-bars (`signoff run --release`), and every project check passes. Nothing is
-open in `signoff/pending`. The RTL is frozen (see `doc/plan.rst`) and the
-partition is byte for byte that of release 1.0.
+**Release 1.0.2** (`doc/release.rst`) is run C6: a fresh clone with an
+empty build folder and 8 threads, built at commit e47f076 (the partition
+from b490496 and the top's first stages from 938bc3b, whose stage inputs
+are the same; `runs/c6_release.rst`). Both levels read `SIGNOFF PASS`
+there, also with the release bars (`signoff run --release`), and every
+project check passes. Nothing is open in `signoff/pending`. The partition
+is release 1.0.1's, with equal sign-off figures. The top was laid out
+again for four faults of release 1.0.1:
 
-Release 1.0.1 replaces release 1.0 (run C2), whose clean build on a second
-machine (run C3) failed the flat timing by 1.1 ps: its margins were smaller
-than the spread between two builds of one commit. The changes, all at the
-top: functional-mode scan inputs keep 5% of the cycle outside, as nothing
-samples them with `scan_en` at 0; the partitions take an early derate of
-0.86, because their timing views carry only the longest path to each output
-(`make view-ratio` checks it); and the top's trim and final stages keep
-10 ps of setup. `runs/c3_second_machine.rst` and `doc/release.rst` give the
-reasons.
+* address bits 1:0 reached the partition register windows, so unaligned
+  addresses there read 0 and lost writes;
+* an AXI4-Lite write that the master withdrew at a `clk_half` reset, before
+  any handshake, was still made;
+* the `clk_qtr` edge that takes a `SEQ_CTRL` arm judged its event with the
+  new last level and the old level, and the arm then discarded it;
+* the top's shift-mode constraints lacked the partitions' early derate of
+  0.86, so shift-mode hold on partition outputs was optimistic.
+
+The top's trim stage also gained three repairs that the new layout needed
+(early clk_core leaves, constant-output buffers, and shift-mode hold of the
+AXI4-Lite inputs against the flat mean arrival). The divide counter's clear
+at power-up is not mended (weak points below).
+
+Release 1.0.1 (run C4, commit 12264d9) replaced release 1.0 (run C2), whose
+clean build on a second machine (run C3) failed the flat timing by 1.1 ps.
+`runs/c3_second_machine.rst` and `doc/release.rst` give the reasons.
 
 **Toward release 1.1.** Work toward release 1.1 cuts hold cells at their
 cause. Release 1.0.1's hold cells are classified in
@@ -60,31 +70,30 @@ passed every check; their top figures differ by up to 26 ps in places
 ## Targets and results
 
 Figures at the slow corner use 5% derates and the specification's
-uncertainty. They come from run C4's whole sign-off runs of both levels and
-from the project's checks on it (the partition's are also those of P12 and
-C2). Runs are
-listed in `runs/index.rst`.
+uncertainty. They come from run C6's whole sign-off runs of both levels and
+from the project's checks on it (the partition's figures are also those of
+C4, P12 and C2). Runs are listed in `runs/index.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | event rate, sustained minimum frames on four ports | at least 148.8 events/us | 150 events/us | bench `workload` |
 | latency of every word | exactly 48 `clk_core` cycles | 48 minimum, 48 maximum | all 12 bench runs |
-| partition cells | about 25,000, at most 50,000 | 25,276 synthesized, 35,110 placed | C4 |
-| top cells of its own | about 17,000, at most 34,000 | 20,533 synthesized with 4 partitions and 16 SRAMs as instances; 29,838 placed | C4 |
-| setup at SS, 889 ps | no negative slack | partition +13.2 ps (sign-off); top +13.4 ps (sign-off); flat +13.2 ps, on a path inside a partition | C4 |
-| hold at SS and FF | no negative slack | partition +11.5 ps SS, +8.6 ps FF (sign-off); top +20.8 ps SS, +10.1 ps FF, in shift +15.4 ps SS and +10.1 ps FF (sign-off); flat +29.6 ps SS and +8.8 ps FF functional, +10.6 ps SS and +8.8 ps FF in shift | C4 |
-| insertion delay | 600 ps `clk_core`, 715 ps divided, pin to leaves | flat, at SS: `clk_core` 565.7 ps, `clk_half` 555.6 ps, `clk_qtr` 562.0 ps | C4 |
-| skew | 100 ps in a domain and at crossings with `clk_core` | flat, at SS: `clk_core` 74.8 ps, `clk_half` 80.4 ps, `clk_qtr` 40.8 ps; crossings `clk_core` to `clk_half` 32.8 ps, to `clk_qtr` 22.0 ps (`clk_half` to `clk_qtr` 57.0 ps, reported) | C4 |
-| SLVT share | at most 32% of cells | 1.31% of the flat design's cells | C4 |
-| partition utilization | 58% | 56.35% (sign-off) | C4 |
-| channels between partitions | at most 12 um | 10.26 um; the `rx` buffer channel on the west edge is 8.208 um | C4 |
-| die area | partition at most 10,216 um2, top at most 88,784 um2 | 10,215.3 um2 and 88,783.6 um2 | C4 |
-| routing layers | M1 to M5 partition, M1 to M7 top | partition signals on M2 to M5; top signals on M2 to M7 | C4 |
-| static IR drop | 0.4% partition, 2.6% top | partition 0.32%; top 2.04% with the bumps as sources | C4 |
-| DRC and LVS | clean | no router violation; no DRC violation beyond a stock block's in the windows drawn; LVS traced with the SRAMs as black boxes | C4 |
-| mutants caught | 26 of 30 and 14 of 20 | partition 30 of 30 and 19 of 20 with the fault runs, 26 of 30 and 18 of 20 by the twelve release runs alone; top 29 of 30 and 19 of 20 | `runs/mutants_1_0_1.rst` |
-| coverage | 90% of lines and branches | partition 99.1% of lines, 98.2% of branches; top 99.5% of lines, 98.6% of branches | C4 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks pass); top SIGNOFF PASS (31 checks pass); `lock` included, with the locked limits beside the clone; both also with `--release` | C4 |
+| partition cells | about 25,000, at most 50,000 | 25,276 synthesized, 35,110 placed | C6 |
+| top cells of its own | about 17,000, at most 34,000 | 20,466 synthesized with 4 partitions and 16 SRAMs as instances; 30,389 placed | C6 |
+| setup at SS, 889 ps | no negative slack | partition +13.2 ps (sign-off); top +17.3 ps (sign-off); flat +5.3 ps, on the core reset into `u_port3` | C6 |
+| hold at SS and FF | no negative slack | partition +11.5 ps SS, +8.6 ps FF (sign-off); top +14.2 ps SS, +9.4 ps FF, the same in shift (sign-off); flat +18.8 ps SS and +8.8 ps FF functional, +21.6 ps SS and +8.8 ps FF in shift | C6 |
+| insertion delay | 600 ps `clk_core`, 715 ps divided, pin to leaves | flat, at SS: `clk_core` 587.1 ps, `clk_half` 564.0 ps, `clk_qtr` 571.2 ps | C6 |
+| skew | 100 ps in a domain and at crossings with `clk_core` | flat, at SS: `clk_core` 99.3 ps, `clk_half` 58.2 ps, `clk_qtr` 47.3 ps; crossings `clk_core` to `clk_half` 55.5 ps, to `clk_qtr` 11.9 ps (`clk_half` to `clk_qtr` 52.8 ps, reported) | C6 |
+| SLVT share | at most 32% of cells | 1.31% of the flat design's cells | C6 |
+| partition utilization | 58% | 56.35% (sign-off) | C6 |
+| channels between partitions | at most 12 um | 10.26 um (C6); the `rx` buffer channel on the west edge is 8.208 um (C4) | C6, C4 |
+| die area | partition at most 10,216 um2, top at most 88,784 um2 | 10,215.3 um2 and 88,783.6 um2 | C6 |
+| routing layers | M1 to M5 partition, M1 to M7 top | partition signals on M2 to M5; top signals on M2 to M7 | C6 |
+| static IR drop | 0.4% partition, 2.6% top | partition 0.32%; top 2.04% with the bumps as sources | C6 |
+| DRC and LVS | clean | no router violation; no DRC violation beyond a stock block's in the windows drawn; LVS traced with the SRAMs as black boxes | C6 |
+| mutants caught | 26 of 30 and 14 of 20 | partition 30 of 30 and 19 of 20 with the fault runs, 26 of 30 and 18 of 20 by the twelve release runs alone; top 29 of 30 and 19 of 20 | C6, `runs/mutants_1_0_1.rst` |
+| coverage | 90% of lines and branches | partition 99.1% of lines, 98.2% of branches; top 99.3% of lines, 98.1% of branches | C6 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks pass); top SIGNOFF PASS (31 checks pass); `lock` included, with the locked limits beside the clone; both also with `--release` | C6 |
 
 What changed to get here is in `runs/p12_t11_correlation_clock_tree.rst`.
 The flow's own timing did not see the gated registers in the shift mode,
@@ -111,20 +120,34 @@ run:
   the main line still mirrors as release 1.0.1 did. The figures of the top are one
   build's. Between T12 and C4 the top's setup in sign-off read +23.1 and
   +13.4 ps and the flat functional hold at SS +4.0 and +29.6 ps; every
-  check passed in both.
-* The flat setup (+13.2 ps) and the flat hold at FF (+8.8 ps) are set by
-  paths inside the partitions, which are frozen; the top keeps 10 ps of
-  setup and hold of its own in its closing stages.
+  check passed in both. C6's top is a new layout of new RTL and was built
+  once.
+* Three of C6's figures pass by little. The flat `clk_core` skew is 99.3 ps
+  against 100 ps, from tx0's output registers (587.1 ps at SS) to the
+  earliest registers inside `u_port3` (487.9 ps); the trim stage delays
+  early leaves of the top but moves neither end. The flat setup is +5.3 ps,
+  on the core reset from `rst_core_sync_n`, whose leaf the trim stage
+  delayed by three buffers, to `u_port3`. The worst signal slew is 319 ps
+  at SS against 320 ps. The flat hold at FF (+8.8 ps) is inside the
+  partitions.
+* The divide counter's clear at power-up is not mended. With the resets low
+  from the first clock edge, the unreset flops that see them fall can start
+  in the state that they hold later in a long reset, after its clear, so no
+  logic without a power-on reset can clear in the first cycle from every
+  power-up state. About one power-up in 128 keeps the count that the
+  counter started with. `doc/integration.rst` gives the reset sequence that
+  makes sure of the clear, and `test_power_up_clears_divide_counter` keeps
+  the case as a strict expected failure. The four-state reset simulation
+  passes because Verilog takes the clear when the edge flag is unknown.
 * The partitions' timing views carry one clock-to-output arc, the longest
   path; the top's early derate of 0.86 on them covers the shortest path
   (`make view-ratio`). The top's own views are written the same way, and
   their ratio was not measured (`doc/integration.rst`).
 * The SRAM branch of `clk_half` is balanced on estimated wires only; after
   the routed ECO its mean arrival was 41.7 ps before the `clk_half`
-  registers' in C4, and the SRAM clock pins set the minimum of that
-  domain's insertion (skew 80.4 ps against 100 ps).
+  registers' in C4 (not measured in C6, whose `clk_half` skew is 58.2 ps).
 * The trim stage still copies clock drivers for register clock pins over
-  55 ps at SS (6 copies in C4, 5 of them gate copies).
+  55 ps at SS (14 copies in C6, 6 in C4).
 * The SRAM views are typical only, so SS and FF figures through an SRAM,
   the SRAM power and the IR drop that rests on it are estimates; sign-off's
   power adds each SRAM view's power to the specification's, about 26 mW
@@ -133,18 +156,24 @@ run:
 * Three drawn mutants survive the bench (`runs/mutants_1_0_1.rst`). The
   partition's mutant 105 changes the verdict merge only when a verdict
   arrives with its frame's last word, which no input of the top can bring
-  about. The top's mutants 14 and 92 move the end of a gate search after a
-  list swap by 5 to 13 cycles, inside the window that the specification
-  leaves open, so the reference model gives no expected result for them.
-  The three cases that kill the other five run as a second bench
+  about. The top's mutants 15 and 93 (14 and 92 before the top's RTL
+  changed) move the end of a gate search after a list swap by 5 to 13
+  cycles, inside the window that the specification leaves open, so the
+  reference model gives no expected result for them. The cases that kill
+  the other five, and `unaligned_registers`, run as a second bench
   (`[[extra_bench]]`), because the bench holds twelve runs at most; they do
-  not count under the release bars.
+  not count under the release bars. The withdrawn AXI4-Lite access and the
+  `SEQ_CTRL` arm against an event are tested only by `tb/directed_tb.sv`,
+  which sets flops by hierarchical assignment and so is no sign-off bench,
+  and their branches count for no coverage. Since the top forms partition
+  addresses with bits 1:0 at 0, the partition's decode of those bits is
+  unreachable through the top.
 * The top's Liberty views are written in constraints in which the divided
   clocks are left as `clk_core` through their gates, so the chip must apply
   the multicycles of `doc/integration.rst` to the AXI4-Lite and
   capture-controller ports. `make check-liberty` compares the views of both
   levels with the routed timing within its 3 ps tolerance (`make handoff`
-  on C4).
+  on C6).
 
 ## Using the repository
 
@@ -190,7 +219,8 @@ instead of being marked done. At a fixed thread count the partition's
 stages repeat exactly, on this machine and on a second one (runs C2, C3 and
 C4); the top's usually repeat on this machine (R1, C2, R2 to R5) but not
 always (T12 and T13 against C4 and R5). Release 1.0 did not repeat on a
-second machine (C3), and release 1.0.1 did (C5). GDS files
+second machine (C3), and release 1.0.1 did (C5). Release 1.0.2's partition (C6, on a
+new machine of the same kind) gave every sign-off figure of C4's. GDS files
 are written without time stamps, while a SPEF keeps its date line. Run C4
 ran the target in one piece in a fresh clone in 2 h 54 min at 8 threads on
 15 cores.
@@ -200,8 +230,10 @@ Other targets: `make STAGE LEVEL=tsn_port|iris_tsnt`, where the stages are
 (the top adds `macros` and `trim` and builds the partition's views first;
 `eco` repairs the routed layout on its extracted wires and routes it again,
 and at the top also rebalances the clock branches; the top's `trim`
-repairs register clock-pin slew, signal slew, setup and hold on the
-extracted wires and routes only the nets that changed; `final` is an SLVT
+delays early leaves of its `clk_core` registers, moves constant-output
+buffers beside their pins, repairs register clock-pin slew, signal slew,
+setup and hold on the extracted wires and routes only the nets that
+changed; `final` is an SLVT
 swap on the filled layout), `make images` for the layout pictures of both
 levels by unit and by clock domain (those in `runs/` are copies),
 `make image LEVEL=... IMAGE_STAGE=...` for a plain picture of one stage,
