@@ -80,6 +80,10 @@ crossing skew (``clk_core`` skew 99.3 ps against 100 ps), SLVT share
 (1.31%), utilization and channel width, the view ratio in every mode, scan
 shift through all 32 chains of both final netlists, and the four-state
 reset simulation. ``runs/c6_release.rst`` holds the figures beside C4's.
+``make handoff`` writes the views of both levels, and its timing comparison
+fails at the top on one output: the view gives ``half_phase`` a
+clock-to-output 12 to 17 ps shorter than the routed timing. The chip should
+allow for that on this output.
 
 The divide counter's clear at power-up is not mended. With the resets low
 from the first clock edge, the state of its unreset flops after power-up can

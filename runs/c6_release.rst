@@ -171,3 +171,20 @@ Sign-off in the run
 
 The view-ratio check read the flow, functional and shift constraints and
 found the derate of 0.86 in each.
+
+Hand-off
+--------
+
+``make handoff`` in the clone wrote both levels' views and checked them. The
+partition passed both checks. At the top the pin check first failed on the
+address buses, whose bits 1:0 have no arcs, until it read the unread inputs
+of ``signoff/iris_tsnt.toml`` as it reads the constant outputs. The timing
+comparison fails on one output at every corner::
+
+    half_phase  clk-to-out rise clk_core  SS  857.62  874.91  -17.29  FAIL
+    half_phase  clk-to-out fall clk_core  FF  506.76  518.84  -12.08  FAIL
+
+The view's arc is shorter than the routed timing. The path ends in a 34 ps
+wire at SS from a repair buffer (``wire2527``) to the pin, while every other
+output agrees within the 3 ps tolerance. It was not repaired.
+

@@ -16,7 +16,9 @@ empty build folder and 8 threads, built at commit e47f076 (the partition
 from b490496 and the top's first stages from 938bc3b, whose stage inputs
 are the same; `runs/c6_release.rst`). Both levels read `SIGNOFF PASS`
 there, also with the release bars (`signoff run --release`), and every
-project check passes. Nothing is open in `signoff/pending`. The partition
+project check passes but one comparison of the hand-off: the top's timing
+view is 12 to 17 ps short on `half_phase` (weak points below). Nothing is
+open in `signoff/pending`. The partition
 is release 1.0.1's, with equal sign-off figures. The top was laid out
 again for four faults of release 1.0.1:
 
@@ -172,8 +174,12 @@ run:
   clocks are left as `clk_core` through their gates, so the chip must apply
   the multicycles of `doc/integration.rst` to the AXI4-Lite and
   capture-controller ports. `make check-liberty` compares the views of both
-  levels with the routed timing within its 3 ps tolerance (`make handoff`
-  on C6).
+  levels with the routed timing within its 3 ps tolerance. On C6 it passes
+  at the partition and fails at the top on one output, so `make handoff`
+  fails: the view gives `half_phase` a clock-to-output 12 to 17 ps shorter
+  than the routed timing at every corner. That path ends in a wire of 34 ps
+  at SS from a repair buffer to the pin, and every other output agrees
+  within 3 ps. It was not repaired.
 
 ## Using the repository
 
