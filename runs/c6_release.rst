@@ -170,7 +170,13 @@ Sign-off in the run
     VIEW RATIO PASS: the partitions' early derate 0.86 is at most 0.8617
 
 The view-ratio check read the flow, functional and shift constraints and
-found the derate of 0.86 in each.
+found the derate of 0.86 in each. The scan shift simulation passed through
+all 32 chains of both final netlists, and the four-state reset simulation
+in every order of release. ``--record`` runs on both levels then renewed
+``runs/signoff.csv``, and at commit 2206bc0 the release bars gave::
+
+    SIGNOFF PASS tsn_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS iris_tsnt: 31 passed; not applicable: frozen, antenna, faults
 
 Hand-off
 --------

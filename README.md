@@ -14,7 +14,8 @@ the shared logic and 16 SRAMs.
 **Release 1.0.2** (`doc/release.rst`) is run C6: a fresh clone with an
 empty build folder and 8 threads, built at commit e47f076 (the partition
 from b490496 and the top's first stages from 938bc3b, whose stage inputs
-are the same; `runs/c6_release.rst`). Both levels read `SIGNOFF PASS`
+are the same; `runs/c6_release.rst`). `make handoff-keys` shows every
+stage of both levels current at 2206bc0, and both levels read `SIGNOFF PASS`
 there, also with the release bars (`signoff run --release`), and every
 project check passes but one comparison of the hand-off: the top's timing
 view is 12 to 17 ps short on `half_phase` (weak points below). Nothing is
