@@ -51,8 +51,8 @@ leaves. The partition of run P15 then passed every sign-off check except
 `record`, with 1,304 hold cells and 30,011 placed cells (release 1.0.1:
 6,619 and 35,110), at 18% more wire and 0.5% more power. The top built on it
 (T14) stopped in its trim stage on a router error (DRT-1231), so those
-changes have no whole sign-off, and the flow on this branch is release
-1.0.1's again.
+changes have no whole sign-off, and the flow on this branch does not carry
+them.
 
 **Repeated and not repeated.** The partition repeats: run C3 on a second
 machine matched C2 in every sign-off figure (its files were not available to
