@@ -190,8 +190,12 @@ TRIM_LEAF_TOLERANCE   = 20
 # run C6, so the AXI4-Lite and cap_rearm inputs repair their shift-mode hold
 # against a mean 60 ps earlier.
 TRIM_SCAN_INPUT_HOLD  = 60
+# An output that shares its net with loads inside the level, or whose driver
+# stands over 20 um from its pin, gets this buffer beside the pin, as the
+# flow's own output buffers are.
+TRIM_OUTPUT_BUFFER    = BUFx2_ASAP7_75t_L
 STAGE_VARIABLES_trim  = TRIM_PASSES TRIM_CLOCK_SLEW TRIM_SLEW_MARGIN TRIM_SETUP_MARGIN TRIM_HOLD_MARGIN TRIM_SHIFT_SDC SHIFT_FAST_LIBS RCX_RULES \
-  MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT TRIM_LEAF_TOLERANCE TRIM_SCAN_INPUT_HOLD CTS_DELAY_BUFFER
+  MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT TRIM_LEAF_TOLERANCE TRIM_SCAN_INPUT_HOLD TRIM_OUTPUT_BUFFER CTS_DELAY_BUFFER
 TRIM_SHIFT_SDC        = constraints/iris_tsnt_shift.sdc
 EXTRA_INPUTS_trim     = flow/timing.tcl $(TRIM_SHIFT_SDC) scripts/gate_lib.awk
 

@@ -184,6 +184,44 @@ if {$pass eq "slow"} {
     incr ties
     puts "constant output [$bterm getName]: [$buffer getName] beside its pin, with a tie cell of its own"
   }
+  # Outputs without a driver of their own beside the pin
+  # A timing view rebuilds an output's last stage from its driver's table at
+  # the port's load, so the wire from the driver to the pin is not in it
+  # (run C6: half_phase, whose repair buffer stood 94 um from the pin and
+  # also fed u_port0 and two gates, read 12 to 17 ps short in the view at
+  # every corner, with 34 ps of wire after the buffer at SS). An output whose
+  # net has other loads, or whose driver stands more than 20 um from its pin,
+  # gets a buffer of its own beside the pin. The port keeps its net, and the
+  # driver and the other loads move to a new one.
+  set outputs_buffered 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    set net [$bterm getNet]
+    set drivers [lmap term [$net getITerms] { if {[$term getIoType] eq "OUTPUT"} { set term } else continue }]
+    if {[llength $drivers] != 1} continue
+    set loads [lmap term [$net getITerms] { if {[$term getIoType] ne "OUTPUT"} { set term } else continue }]
+    set pin_box [$bterm getBBox]
+    set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    lassign [[[lindex $drivers 0] getInst] getLocation] bx by
+    set far [expr {abs($bx - $px) + abs($by - $py) >= [ord::microns_to_dbu 20]}]
+    if {![llength $loads] && [llength [$net getBTerms]] == 1 && !$far} continue
+    set inner [odb::dbNet_create $block "out_trim_$outputs_buffered"]
+    foreach term [concat $drivers $loads] {
+      $term disconnect
+      $term connect $inner
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TRIM_OUTPUT_BUFFER)] "outtrim_$outputs_buffered"]
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+    set px [expr {min(max($px, [$core xMin] + 4 * $row), [$core xMax] - 4 * $row)}]
+    set py [expr {min(max($py, [$core yMin] + 4 * $row), [$core yMax] - 4 * $row)}]
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    incr outputs_buffered
+    puts "output [$bterm getName]: a buffer of its own beside its pin, [llength $loads] other loads moved to [$inner getName]"
+  }
+  puts "outputs given a buffer beside their pin: $outputs_buffered"
   foreach name [dict keys $old_ties] {
     set tie [$block findInst $name]
     set loads 0
