@@ -138,6 +138,17 @@ setup rows of the ``clk_half`` and ``clk_qtr`` registers (731.96 ps and
 548.78 ps) lie within the view's arc of 2239.52 ps, which is set by a
 register inside the partitions.
 
+A view rebuilds an output's last stage from its driver's table at the
+port's load, so the wire from the driver to the pin is not in it. Every
+output of both levels is therefore driven by a buffer of its own, with no
+other load, within 4 um of its pin: the flow buffers the ports at
+placement, and the top's trim stage adds a buffer beside the pin of an
+output whose net has other loads or whose driver stands over 20 um away
+(``half_phase``, whose net also feeds ``u_port0``). Read on the final
+layouts of run C7, the drivers stand 1.7 to 3.7 um from their pins, and on
+the ports compared the top's views agree with the routed timing within
+1.2 ps.
+
 Outline and pins
 ----------------
 

@@ -777,7 +777,7 @@ was the partition's worst routed path (run record
 938bc3b, whose change mended three faults that failing tests showed
 (``doc/release.rst``, release 1.0.2). Coverage by the bench stands at 99.1%
 of lines and 98.2% of branches for the partition and 99.3% and 98.1% for the
-top (sign-off in run C6), above the 90% that the freeze asks for, and CI
+top (sign-off in run C7), above the 90% that the freeze asks for, and CI
 runs the coverage check on both levels. A later RTL change needs a reason
 from a report, a review finding or a failing test.
 

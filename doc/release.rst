@@ -4,13 +4,16 @@ Iris-TSNT releases
 Release 1.0.2
 -------------
 
-Release 1.0.2 is the block as run C6 built it in a fresh clone with an
-empty build folder and the pinned thread count of 8, at commit e47f076
-(``runs/c6_release.rst``). Its partition and the top's stages up to the
-routed ECO were built at earlier commits with the same stage inputs, and
-``make handoff-keys`` shows every stage current. The partition's RTL and
-layout are those of release 1.0.1. The top's RTL and constraints and one check changed, and the
-top was laid out again by the same stage scripts.
+Release 1.0.2 is the block as run C7 built it at commit 1a08b6d
+(``runs/c7_release.rst``): in the fresh clone with an empty build folder in
+which run C6 had built it at the pinned thread count of 8
+(``runs/c6_release.rst``), the top's trim stage and the stages after it
+were built again. The partition and the top's stages up to the routed ECO
+were built at earlier commits with the same stage inputs, and ``make
+handoff-keys`` shows every stage current at 1a08b6d. The partition's RTL
+and layout are those of release 1.0.1. The top's RTL and constraints and
+one check changed, and the top was laid out again by the same stage
+scripts.
 
 What changed
 ~~~~~~~~~~~~
@@ -35,7 +38,7 @@ What changed
   1.0.1's shift file. The shift-mode hold at the top of release 1.0.1 was
   timed with 0.95 on the partitions and was optimistic on their outputs.
 
-The new layout needed three repairs in the top's trim stage
+The new layout needed four repairs in the top's trim stage
 (``flow/route_trim.tcl``). Leaves of the top's ``clk_core`` registers more
 than 20 ps ahead of their mean get delay buffers, because the first build
 had tx1's output registers 56 ps ahead of the port registers' mean, against
@@ -44,7 +47,12 @@ move beside them with tie cells of their own, because the first build had
 four of them 280 um away at 397 ps of slew. The AXI4-Lite and ``cap_rearm``
 inputs repair their shift-mode hold against a ``scan_clk`` mean 60 ps
 earlier than the top's own, as the flat design counts it, because the first
-build missed flat shift-mode hold at SS by 2.9 ps. The address bits 1:0
+build missed flat shift-mode hold at SS by 2.9 ps. An output whose net has
+other loads, or whose driver stands over 20 um from its pin, gets a buffer
+of its own beside the pin, because a timing view leaves out the wire from
+the driver to the pin: in C6, ``half_phase`` ended in 34 ps of wire at SS
+from a repair buffer 94 um away, and the top's views gave it a
+clock-to-output 12 to 17 ps shorter than the routed timing. The address bits 1:0
 that every window ignores are listed as unread inputs in
 ``signoff/iris_tsnt.toml``.
 
@@ -69,21 +77,19 @@ Verdicts
    * - ``iris_tsnt``
      - SIGNOFF PASS
      - 31 passed
-     - +17.3 ps (flat +5.3 ps)
-     - +14.2 ps, +9.4 ps, the same in shift (flat +18.8 ps, +8.8 ps; in
-       shift +21.6 ps, +8.8 ps)
+     - +10.5 ps (flat +5.3 ps)
+     - +13.9 ps, +9.3 ps, the same in shift (flat +20.4 ps, +8.8 ps; in
+       shift +20.0 ps, +8.8 ps)
      - 2.04%
 
-Both levels also pass with the release bars. The project's own checks of C6
+Both levels also pass with the release bars. The project's own checks of C7
 all pass: flat timing in both modes at SS and FF, clock insertion, skew and
 crossing skew (``clk_core`` skew 99.3 ps against 100 ps), SLVT share
-(1.31%), utilization and channel width, the view ratio in every mode, scan
+(1.29%), utilization and channel width, the view ratio in every mode, scan
 shift through all 32 chains of both final netlists, and the four-state
-reset simulation. ``runs/c6_release.rst`` holds the figures beside C4's.
-``make handoff`` writes the views of both levels, and its timing comparison
-fails at the top on one output: the view gives ``half_phase`` a
-clock-to-output 12 to 17 ps shorter than the routed timing. The chip should
-allow for that on this output.
+reset simulation. ``runs/c7_release.rst`` holds the figures beside C6's,
+and ``runs/c6_release.rst`` C6's beside C4's. ``make handoff`` writes the
+views of both levels, and both its checks pass on both levels.
 
 The divide counter's clear at power-up is not mended. With the resets low
 from the first clock edge, the state of its unreset flops after power-up can

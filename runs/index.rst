@@ -459,15 +459,27 @@ includes the four partitions and the 16 SRAMs as blocks.
      - 0
      - none at sign-off
      - 4518.7
+   * - C7
+     - both
+     - 1a08b6d in C6's clone, the top's trim stage and the stages after it
+       built again, 8 threads
+     - both levels to GDS and views, whole sign-off runs, every check and
+       the hand-off checks; release 1.0.2
+     - +10.5 (flat +5.3)
+     - 0
+     - +9.3 (FF; flat +8.8)
+     - 0
+     - none at sign-off
+     - 4518.9
 
 The top's routed runs give the flat timing's setup and hold, with both
 netlists and their SPEF, at SS for setup and FF for hold. T4's setup misses
 are the scan output paths, which T5's functional SDC gives 5% outside.
 
 ``signoff.csv`` is written by ``signoff run ... --record``. The partition's
-rows and the top's come from ``--record`` runs on C6, whose whole sign-off
-runs read ``SIGNOFF PASS`` and passed that comparison against C4's rows,
-which the file held before. A whole run compares its main figures with
+rows come from a ``--record`` run on C6 and the top's from one on C7, whose
+whole sign-off runs read ``SIGNOFF PASS`` and passed that comparison
+against the rows that the file held before. A whole run compares its main figures with
 them.
 
 Records:
@@ -508,8 +520,12 @@ Records:
   P16), and the top built on them (T14).
 * ``mutants_1_0_1.rst``: the eight mutants that survived at release 1.0.1,
   the cases that kill five of them, and why three remain.
-* ``c6_release.rst``: release 1.0.2 (C6), the top's first build on the
-  mended RTL (T15), what failed there and the trim stage's repairs.
+* ``c6_release.rst``: the first build of release 1.0.2 (C6), the top's
+  first build on the mended RTL (T15), what failed there and the trim
+  stage's repairs.
+* ``c7_release.rst``: release 1.0.2 as handed off (C7): C6 with the top's
+  trim stage built again to give ``half_phase`` a buffer beside its pin,
+  and the hand-off comparison that then passed.
 * ``c5_second_machine.rst``: release 1.0.1 built on a second machine (C5),
   with the figures reported from there beside C4's.
 * ``c3_second_machine.rst``: release 1.0 built on a second machine (C3),
@@ -519,8 +535,9 @@ Records:
 
 Pictures: ``tsn_port_place.png`` (P3) and ``iris_tsnt_place.png`` (T1),
 made by ``make image``; ``iris_tsnt_units.png``, ``iris_tsnt_clock.png``,
-``iris_tsnt_small.png`` (C6), ``tsn_port_units.png`` and
-``tsn_port_clock.png`` (C6, byte for byte those of P12 and C4), copies of what ``make images`` writes from the
+``iris_tsnt_small.png`` (C7; the small picture is byte for byte C6's),
+``tsn_port_units.png`` and ``tsn_port_clock.png`` (C7, byte for byte those
+of P12, C4 and C6), copies of what ``make images`` writes from the
 final DEF files: standard cells coloured by unit (cells without a unit in
 their name take the unit of their nearest named neighbours in the netlist),
 macros and partitions as named outlines, and each clock net as a star from

@@ -11,17 +11,15 @@ the shared logic and 16 SRAMs.
 
 ![routed top: the four partitions on the west, the logic strip coloured by unit, the SRAM columns on the east](runs/iris_tsnt_small.png)
 
-**Release 1.0.2** (`doc/release.rst`) is run C6: a fresh clone with an
-empty build folder and 8 threads, built at commit e47f076 (the partition
-from b490496 and the top's first stages from 938bc3b, whose stage inputs
-are the same; `runs/c6_release.rst`). `make handoff-keys` shows every
-stage of both levels current at 2206bc0, and both levels read `SIGNOFF PASS`
-there, also with the release bars (`signoff run --release`), and every
-project check passes but one comparison of the hand-off: the top's timing
-view is 12 to 17 ps short on `half_phase` (weak points below). Nothing is
-open in `signoff/pending`. The partition
-is release 1.0.1's, with equal sign-off figures. The top was laid out
-again for four faults of release 1.0.1:
+**Release 1.0.2** (`doc/release.rst`) is run C7: run C6, a fresh clone
+with an empty build folder and 8 threads (`runs/c6_release.rst`), with the
+top's trim stage and the stages after it built again at commit 1a08b6d
+(`runs/c7_release.rst`). `make handoff-keys` shows every stage of both
+levels current at 1a08b6d, both levels read `SIGNOFF PASS` there, also with
+the release bars (`signoff run --release`), and every project check and
+both hand-off checks pass. Nothing is open in `signoff/pending`. The
+partition is release 1.0.1's, with equal sign-off figures. The top was laid
+out again for four faults of release 1.0.1:
 
 * address bits 1:0 reached the partition register windows, so unaligned
   addresses there read 0 and lost writes;
@@ -32,10 +30,12 @@ again for four faults of release 1.0.1:
 * the top's shift-mode constraints lacked the partitions' early derate of
   0.86, so shift-mode hold on partition outputs was optimistic.
 
-The top's trim stage also gained three repairs that the new layout needed
-(early clk_core leaves, constant-output buffers, and shift-mode hold of the
-AXI4-Lite inputs against the flat mean arrival). The divide counter's clear
-at power-up is not mended (weak points below).
+The top's trim stage also gained four repairs that the new layout needed
+(early clk_core leaves, constant-output buffers, shift-mode hold of the
+AXI4-Lite inputs against the flat mean arrival, and a buffer beside the pin
+of an output that had none, without which the top's timing view read
+`half_phase` 12 to 17 ps short). The divide counter's clear at power-up is
+not mended (weak points below).
 
 Release 1.0.1 (run C4, commit 12264d9) replaced release 1.0 (run C2), whose
 clean build on a second machine (run C3) failed the flat timing by 1.1 ps.
@@ -73,30 +73,30 @@ passed every check; their top figures differ by up to 26 ps in places
 ## Targets and results
 
 Figures at the slow corner use 5% derates and the specification's
-uncertainty. They come from run C6's whole sign-off runs of both levels and
+uncertainty. They come from run C7's whole sign-off runs of both levels and
 from the project's checks on it (the partition's figures are also those of
-C4, P12 and C2). Runs are listed in `runs/index.rst`.
+C6, C4, P12 and C2). Runs are listed in `runs/index.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | event rate, sustained minimum frames on four ports | at least 148.8 events/us | 150 events/us | bench `workload` |
 | latency of every word | exactly 48 `clk_core` cycles | 48 minimum, 48 maximum | all 12 bench runs |
-| partition cells | about 25,000, at most 50,000 | 25,276 synthesized, 35,110 placed | C6 |
-| top cells of its own | about 17,000, at most 34,000 | 20,466 synthesized with 4 partitions and 16 SRAMs as instances; 30,389 placed | C6 |
-| setup at SS, 889 ps | no negative slack | partition +13.2 ps (sign-off); top +17.3 ps (sign-off); flat +5.3 ps, on the core reset into `u_port3` | C6 |
-| hold at SS and FF | no negative slack | partition +11.5 ps SS, +8.6 ps FF (sign-off); top +14.2 ps SS, +9.4 ps FF, the same in shift (sign-off); flat +18.8 ps SS and +8.8 ps FF functional, +21.6 ps SS and +8.8 ps FF in shift | C6 |
-| insertion delay | 600 ps `clk_core`, 715 ps divided, pin to leaves | flat, at SS: `clk_core` 587.1 ps, `clk_half` 564.0 ps, `clk_qtr` 571.2 ps | C6 |
-| skew | 100 ps in a domain and at crossings with `clk_core` | flat, at SS: `clk_core` 99.3 ps, `clk_half` 58.2 ps, `clk_qtr` 47.3 ps; crossings `clk_core` to `clk_half` 55.5 ps, to `clk_qtr` 11.9 ps (`clk_half` to `clk_qtr` 52.8 ps, reported) | C6 |
-| SLVT share | at most 32% of cells | 1.31% of the flat design's cells | C6 |
-| partition utilization | 58% | 56.35% (sign-off) | C6 |
-| channels between partitions | at most 12 um | 10.26 um (C6); the `rx` buffer channel on the west edge is 8.208 um (C4) | C6, C4 |
-| die area | partition at most 10,216 um2, top at most 88,784 um2 | 10,215.3 um2 and 88,783.6 um2 | C6 |
-| routing layers | M1 to M5 partition, M1 to M7 top | partition signals on M2 to M5; top signals on M2 to M7 | C6 |
-| static IR drop | 0.4% partition, 2.6% top | partition 0.32%; top 2.04% with the bumps as sources | C6 |
-| DRC and LVS | clean | no router violation; no DRC violation beyond a stock block's in the windows drawn; LVS traced with the SRAMs as black boxes | C6 |
-| mutants caught | 26 of 30 and 14 of 20 | partition 30 of 30 and 19 of 20 with the fault runs, 26 of 30 and 18 of 20 by the twelve release runs alone; top 29 of 30 and 19 of 20 | C6, `runs/mutants_1_0_1.rst` |
-| coverage | 90% of lines and branches | partition 99.1% of lines, 98.2% of branches; top 99.3% of lines, 98.1% of branches | C6 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks pass); top SIGNOFF PASS (31 checks pass); `lock` included, with the locked limits beside the clone; both also with `--release` | C6 |
+| partition cells | about 25,000, at most 50,000 | 25,276 synthesized, 35,110 placed | C7 |
+| top cells of its own | about 17,000, at most 34,000 | 20,466 synthesized with 4 partitions and 16 SRAMs as instances; 30,392 placed | C7 |
+| setup at SS, 889 ps | no negative slack | partition +13.2 ps (sign-off); top +10.5 ps (sign-off); flat +5.3 ps, on the core reset into `u_port3` | C7 |
+| hold at SS and FF | no negative slack | partition +11.5 ps SS, +8.6 ps FF (sign-off); top +13.9 ps SS, +9.3 ps FF, the same in shift (sign-off); flat +20.4 ps SS and +8.8 ps FF functional, +20.0 ps SS and +8.8 ps FF in shift | C7 |
+| insertion delay | 600 ps `clk_core`, 715 ps divided, pin to leaves | flat, at SS: `clk_core` 587.1 ps, `clk_half` 564.0 ps, `clk_qtr` 571.3 ps | C7 |
+| skew | 100 ps in a domain and at crossings with `clk_core` | flat, at SS: `clk_core` 99.3 ps, `clk_half` 58.4 ps, `clk_qtr` 47.4 ps; crossings `clk_core` to `clk_half` 55.7 ps, to `clk_qtr` 11.9 ps (`clk_half` to `clk_qtr` 52.6 ps, reported) | C7 |
+| SLVT share | at most 32% of cells | 1.29% of the flat design's cells | C7 |
+| partition utilization | 58% | 56.35% (sign-off) | C7 |
+| channels between partitions | at most 12 um | 10.26 um (C7); the `rx` buffer channel on the west edge is 8.208 um (C4) | C7, C4 |
+| die area | partition at most 10,216 um2, top at most 88,784 um2 | 10,215.3 um2 and 88,783.6 um2 | C7 |
+| routing layers | M1 to M5 partition, M1 to M7 top | partition signals on M2 to M5; top signals on M2 to M7 | C7 |
+| static IR drop | 0.4% partition, 2.6% top | partition 0.32%; top 2.04% with the bumps as sources | C7 |
+| DRC and LVS | clean | no router violation; no DRC violation beyond a stock block's in the windows drawn; LVS traced with the SRAMs as black boxes | C7 |
+| mutants caught | 26 of 30 and 14 of 20 | partition 30 of 30 and 19 of 20 with the fault runs, 26 of 30 and 18 of 20 by the twelve release runs alone; top 29 of 30 and 19 of 20 | C7, `runs/mutants_1_0_1.rst` |
+| coverage | 90% of lines and branches | partition 99.1% of lines, 98.2% of branches; top 99.3% of lines, 98.1% of branches | C7 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks pass); top SIGNOFF PASS (31 checks pass); `lock` included, with the locked limits beside the clone; both also with `--release` | C7 |
 
 What changed to get here is in `runs/p12_t11_correlation_clock_tree.rst`.
 The flow's own timing did not see the gated registers in the shift mode,
@@ -124,8 +124,9 @@ run:
   build's. Between T12 and C4 the top's setup in sign-off read +23.1 and
   +13.4 ps and the flat functional hold at SS +4.0 and +29.6 ps; every
   check passed in both. C6's top is a new layout of new RTL and was built
-  once.
-* Three of C6's figures pass by little. The flat `clk_core` skew is 99.3 ps
+  once; C7 built its trim stage and the stages after it again, and the top's
+  setup in sign-off went from +17.3 to +10.5 ps there.
+* Three of C7's figures pass by little. The flat `clk_core` skew is 99.3 ps
   against 100 ps, from tx0's output registers (587.1 ps at SS) to the
   earliest registers inside `u_port3` (487.9 ps); the trim stage delays
   early leaves of the top but moves neither end. The flat setup is +5.3 ps,
@@ -148,9 +149,9 @@ run:
   their ratio was not measured (`doc/integration.rst`).
 * The SRAM branch of `clk_half` is balanced on estimated wires only; after
   the routed ECO its mean arrival was 41.7 ps before the `clk_half`
-  registers' in C4 (not measured in C6, whose `clk_half` skew is 58.2 ps).
+  registers' in C4 (not measured in C6 or C7, whose `clk_half` skew is 58.4 ps).
 * The trim stage still copies clock drivers for register clock pins over
-  55 ps at SS (14 copies in C6, 6 in C4).
+  55 ps at SS (14 copies in C6 and C7, 6 in C4).
 * The SRAM views are typical only, so SS and FF figures through an SRAM,
   the SRAM power and the IR drop that rests on it are estimates; sign-off's
   power adds each SRAM view's power to the specification's, about 26 mW
@@ -175,12 +176,11 @@ run:
   clocks are left as `clk_core` through their gates, so the chip must apply
   the multicycles of `doc/integration.rst` to the AXI4-Lite and
   capture-controller ports. `make check-liberty` compares the views of both
-  levels with the routed timing within its 3 ps tolerance. On C6 it passes
-  at the partition and fails at the top on one output, so `make handoff`
-  fails: the view gives `half_phase` a clock-to-output 12 to 17 ps shorter
-  than the routed timing at every corner. That path ends in a wire of 34 ps
-  at SS from a repair buffer to the pin, and every other output agrees
-  within 3 ps. It was not repaired.
+  levels with the routed timing within its 3 ps tolerance, on a few ports
+  that it chooses (the inputs and outputs with the least slack, and the
+  clocks). A view leaves out the wire from an output's driver to its pin,
+  so the trim stage gives every output without one a buffer beside its
+  pin. On C7 both levels pass, and `half_phase` agrees within 1.2 ps.
 
 ## Using the repository
 
@@ -238,7 +238,8 @@ Other targets: `make STAGE LEVEL=tsn_port|iris_tsnt`, where the stages are
 `eco` repairs the routed layout on its extracted wires and routes it again,
 and at the top also rebalances the clock branches; the top's `trim`
 delays early leaves of its `clk_core` registers, moves constant-output
-buffers beside their pins, repairs register clock-pin slew, signal slew,
+buffers beside their pins, gives an output without a driver of its own a
+buffer beside its pin, repairs register clock-pin slew, signal slew,
 setup and hold on the extracted wires and routes only the nets that
 changed; `final` is an SLVT
 swap on the filled layout), `make images` for the layout pictures of both
