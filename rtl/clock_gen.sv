@@ -1,7 +1,8 @@
 // Root clock select, divided clocks, phase outputs and domain resets.
 // A 2-bit counter on the root enables the two clock gates, so every divided
-// edge is a root edge. The counter never stops and is cleared only in the
-// first root cycle in which all three resets are seen asserted.
+// edge is a root edge. The counter never stops. It is cleared in one root
+// cycle only: the first in which the three resets are no longer all seen
+// asserted, after one or more cycles in which they all were.
 module clock_gen (
   input  logic       clk_core,
   input  logic       scan_clk,
@@ -61,16 +62,9 @@ module clock_gen (
     all_reset_seen_q <= all_reset_seen;
   end
 
-  // Divide counter
-  // The count is the guarded branch so that a four-state simulation, in which
-  // the previous flag starts unknown, takes the clear on the first cycle.
-  always_comb begin
-    if (all_reset_seen_q || !all_reset_seen) begin
-      count_next = div_count + 2'd1;
-    end else begin
-      count_next = 2'd0;
-    end
-  end
+  // Divide counter: the clear comes where the resets are seen released, so
+  // the synchronizer stages and the flag are known from any power-up state.
+  assign count_next = (all_reset_seen_q && !all_reset_seen) ? 2'd0 : div_count + 2'd1;
 
   always_ff @(posedge clk_root) begin
     div_count <= count_next;

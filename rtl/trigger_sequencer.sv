@@ -48,7 +48,9 @@ module trigger_sequencer (
   // A SEQ_CTRL write acts as a whole. Its last level and rearm apply from
   // the clk_half edge that writes them, so the clk_qtr edge that takes its
   // arm judges that edge's event after the write: armed, at level 0, with
-  // the new fields. A cap_rearm on the edge of an event applies after it.
+  // the new fields. An event that advances leaves the sequencer armed, one
+  // that fires leaves it armed only with rearm, and a cap_rearm on the edge
+  // of an event applies after it.
   assign judge_level = arm_request ? 2'd0 : level;
   assign judge_armed = arm_request || armed;
 
@@ -76,6 +78,7 @@ module trigger_sequencer (
         armed <= rearm;
       end else if (advance) begin
         level <= judge_level + 2'd1;
+        armed <= 1'b1;
       end else if (arm_request) begin
         level <= 2'd0;
         armed <= 1'b1;
