@@ -285,10 +285,10 @@ the top and are 0 unless ``path`` is 0.
 
 ``path`` is chosen as follows:
 
-* local (1): the mPacket is shorter than 64 bytes, has ``rxN_err``, is a
-  verify or respond mPacket, has an unknown SMD, or is a continuation that
-  belongs to no open frame. It takes no engine slot. A runt that ends in a
-  correct mCRC leaves its frame open. An mPacket with ``rxN_err`` closes its
+* local (1): the mPacket is shorter than 64 bytes, has ``rxN_err``, is a verify
+  or respond mPacket, has an unknown SMD, or is a continuation that belongs to
+  no open frame. It takes no engine slot. A runt that ends in a correct mCRC is
+  local and leaves its frame open. An mPacket with ``rxN_err`` closes its
   frame, so a later continuation of that frame belongs to no open frame.
 * continued (2): the mPacket ends in a correct mCRC. It takes no engine slot.
 * engine (0): every other last mPacket of a frame, express or preemptable,
