@@ -14,6 +14,7 @@ module directed_tb;
   localparam int HALF_RESET_EDGES = 16;
   localparam int POWER_UP_RESET = 64;
   localparam int POWER_UP_AFTER = 40;
+  localparam int POWER_UP_CLEAR = POWER_UP_RESET + 5;
 
   localparam logic [15:0] STATUS = 16'h0004;
   localparam logic [15:0] SEQ_CTRL = 16'h0020;
@@ -640,14 +641,19 @@ module directed_tb;
 
   // SEQ_CTRL written across one event
   // Level 0 matches every port-0 event and level 1 none. Armed with last
-  // level 0, the swept frame is sent and SEQ_CTRL is written with last level
-  // 1, the write raised at a swept cycle. The frame's event is judged either
-  // before the write (it fires, then the arm) or after it (it moves to level
-  // 1), and after the write's response only the second is allowed. The later
-  // frame follows the response and must see last level 1, so it never fires.
+  // level 0, the first frame fires, which leaves the sequencer armed with
+  // +rearm=1 and disarmed with +rearm=0. The swept frame is then sent and
+  // SEQ_CTRL is written with last level 1 and the same rearm bit, the write
+  // raised at a swept cycle. The frame's event is judged either before the
+  // write (it fires, or is ignored while disarmed, then the arm) or after it
+  // (it moves to level 1, armed), and after the write's response only the
+  // second is allowed. The later frame follows the response and must see
+  // last level 1, so it never fires.
 
   localparam int SWEEP_FIRST = 24;
   localparam int SWEEP_LAST = 54;
+
+  bit sweep_rearm = 1'b1;
 
   task automatic arm_sweep();
     int before_count;
@@ -678,7 +684,7 @@ module directed_tb;
       string outcome;
 
       // Armed at level 0 with last level 0, the first frame fires
-      write_okay(SEQ_CTRL, 32'h3);
+      write_okay(SEQ_CTRL, sweep_rearm ? 32'h3 : 32'h1);
       first_frame = frames_sent;
       send_frame(cycle + 2, last);
       wait_events(first_frame + 1);
@@ -691,7 +697,7 @@ module directed_tb;
       swept_frame = frames_sent;
       send_frame(start + 4, last);
       steps(offset);
-      write_okay(SEQ_CTRL, 32'h7);
+      write_okay(SEQ_CTRL, sweep_rearm ? 32'h7 : 32'h5);
       wait_events(swept_frame + 1);
       steps(8);
       read_value(SEQ_STATUS, status_swept);
@@ -723,22 +729,29 @@ module directed_tb;
       end
 
       // First frame fired
-      if (!cap_fired[first_frame] || tx_trig_seen[first_frame] !== 1'b1 || status_first[2:0] !== 3'b100) begin
+      if (!cap_fired[first_frame] || tx_trig_seen[first_frame] !== 1'b1
+          || status_first[2:0] !== {sweep_rearm, 2'b00}) begin
         fail($sformatf("%s: the first frame did not fire (cap_trigger %b, mark %b, SEQ_STATUS %08h)",
                        where, cap_fired[first_frame], tx_trig_seen[first_frame], status_first));
       end
 
       // Swept frame: either outcome, and only the second after the response
-      fired = cap_fired[swept_frame] && tx_trig_seen[swept_frame] === 1'b1
-          && status_swept[15:8] == 8'(status_first[15:8] + 8'd1) && status_swept[2:0] == 3'b100;
+      if (sweep_rearm) begin
+        fired = cap_fired[swept_frame] && tx_trig_seen[swept_frame] === 1'b1
+            && status_swept[15:8] == 8'(status_first[15:8] + 8'd1) && status_swept[2:0] == 3'b100;
+      end else begin
+        fired = !cap_fired[swept_frame] && tx_trig_seen[swept_frame] === 1'b0
+            && status_swept[15:8] == status_first[15:8] && status_swept[2:0] == 3'b100;
+      end
       advanced = !cap_fired[swept_frame] && tx_trig_seen[swept_frame] === 1'b0
           && status_swept[15:8] == status_first[15:8] && status_swept[2:0] == 3'b101;
       if (cap_level[swept_frame] !== 2'd0) begin
         fail($sformatf("%s: the swept frame found level %0d, expected 0", where, cap_level[swept_frame]));
       end
       if (!fired && !advanced) begin
-        fail($sformatf("%s: the swept frame neither fired nor advanced (cap_trigger %b, mark %b, fire count %0d to %0d, SEQ_STATUS level %0d armed %b)",
-                       where, cap_fired[swept_frame], tx_trig_seen[swept_frame], status_first[15:8],
+        fail($sformatf("%s: the swept frame neither %s nor advanced (cap_trigger %b, mark %b, fire count %0d to %0d, SEQ_STATUS level %0d armed %b)",
+                       where, sweep_rearm ? "fired" : "was ignored", cap_fired[swept_frame],
+                       tx_trig_seen[swept_frame], status_first[15:8],
                        status_swept[15:8], status_swept[1:0], status_swept[2]));
       end else if (judged > response_edge && !advanced) begin
         fail($sformatf("%s: the swept frame was judged after the response, so it must see last level 1", where));
@@ -754,7 +767,7 @@ module directed_tb;
       end
       outcome = "neither";
       if (fired) begin
-        outcome = "fired";
+        outcome = sweep_rearm ? "fired" : "ignored";
       end else if (advanced) begin
         outcome = "advanced";
       end
@@ -762,7 +775,8 @@ module directed_tb;
                judged - write_edge, outcome);
     end
 
-    $display("swept event judged before the write %0d times, on its edge %0d, on the arm edge %0d, later %0d",
+    $display("rearm %b: swept event judged before the write %0d times, on its edge %0d, on the arm edge %0d, later %0d",
+             sweep_rearm,
              before_count, on_count, arm_count, after_count);
     if (before_count == 0 || on_count == 0 || arm_count == 0 || after_count == 0) begin
       fail("the sweep did not judge the event before, on, at the arm edge of and after the write");
@@ -810,9 +824,10 @@ module directed_tb;
   // The unreset flops start as follows: the previous all-reset flag at 1,
   // the plain stages of the three root-clock reset synchronizers at 0 (so
   // all three resets are seen asserted from the first cycle), and the divide
-  // counter at `start`. The resets are low from the first edge for 64
-  // cycles. The counter must be cleared at the end of the first cycle, so
-  // after edge n it holds n - 1 (mod 4) whatever the start.
+  // counter at `start`. The resets are low from the first edge for 64 cycles
+  // and rise after edge 64. The release is seen after edge 68 and the
+  // counter holds 0 after edge 69, so from there on it holds n - 69 (mod 4)
+  // after edge n, whatever the start.
   int power_up_start = 0;
 
   initial begin : start_state
@@ -843,13 +858,13 @@ module directed_tb;
         rst_half_n = 1'b1;
         rst_qtr_n = 1'b1;
       end
-      count = 2'(edge_number - 1);
-      if (half_phase !== count[0] || qtr_phase !== (count == 2'd3)) begin
+      count = 2'(edge_number - POWER_UP_CLEAR);
+      if (edge_number >= POWER_UP_CLEAR && (half_phase !== count[0] || qtr_phase !== (count == 2'd3))) begin
         mismatches++;
         if (mismatches == 1) begin
-          fail($sformatf("start count %0d: after edge %0d half_phase %b qtr_phase %b, expected %b %b for a clear in the first cycle",
+          fail($sformatf("start count %0d: after edge %0d half_phase %b qtr_phase %b, expected %b %b for a clear after edge %0d",
                          power_up_start, edge_number, half_phase, qtr_phase, count[0],
-                         count == 2'd3));
+                         count == 2'd3, POWER_UP_CLEAR));
         end
       end
       if (qtr_phase === 1'b1 && edge_number > POWER_UP_AFTER / 2 + POWER_UP_RESET) begin
@@ -883,6 +898,7 @@ module directed_tb;
       if (test_name == "withdrawn_access") begin
         withdrawn_accesses();
       end else if (test_name == "arm_sweep") begin
+        void'($value$plusargs("rearm=%d", sweep_rearm));
         arm_sweep();
       end else begin
         fail($sformatf("unknown test %s", test_name));

@@ -104,15 +104,17 @@ def test_withdrawn_access(image):
 
 
 def test_arm_sweep(image):
-    errors, lines = run_bench(image, "+test=arm_sweep")
+    errors, lines = run_bench(image, "+test=arm_sweep", "+rearm=1")
     assert not errors, "\n".join(lines)
     assert sum(line.startswith("offset ") for line in lines) == 16, "\n".join(lines)
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason="the clear rests on the power-up state of flops without reset, and "
-                          "with the edge flag at 1 and the resets seen from the first cycle it "
-                          "is missed (integration notes, Resets)")
+def test_arm_sweep_disarmed(image):
+    errors, lines = run_bench(image, "+test=arm_sweep", "+rearm=0")
+    assert not errors, "\n".join(lines)
+    assert sum(line.startswith("offset ") for line in lines) == 16, "\n".join(lines)
+
+
 def test_power_up_clears_divide_counter(image):
     failures = []
     residues = set()
