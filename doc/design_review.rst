@@ -99,7 +99,8 @@ First reading
        first functional cycle.
      - serious
      - The counter never stops. It is cleared in one root cycle only, the
-       first in which all three resets are seen asserted (see also S2).
+       first in which the three resets are no longer all seen asserted
+       (see also S2).
      - Four-state reset simulation (``make xcheck``), resets together and
        in every release order
    * - R8

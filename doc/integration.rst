@@ -352,10 +352,11 @@ give these paths two (AXI4-Lite) or four (``cap_*``) ``clk_core`` cycles for
 setup, with hold checked against the launching edge, to match the budgets
 above.
 
-The divide counter behind the phases never stops. It is cleared only when all
-three resets are asserted together, and the clear can lengthen one divided
-cycle but never shorten one, so outside logic that follows ``half_phase`` and
-``qtr_phase`` stays in step through every reset.
+The divide counter behind the phases never stops. It is cleared only where all
+three resets have been asserted together and the first of them is released,
+and the clear can lengthen one divided cycle but never shorten one, so outside
+logic that follows ``half_phase`` and ``qtr_phase`` stays in step through every
+reset.
 
 Crossing skew
 -------------
@@ -449,15 +450,12 @@ its minimum length, counted in cycles of its own clock.
      - 28.4 ns
 
 At power-up all three should be asserted together for at least 64
-``clk_core`` cycles, which covers every minimum. The divide counter is cleared
-where the three resets are seen to fall, and the flops that see it (the plain
-stages of the three synchronizers on ``clk_core`` and the edge flag) have no
-reset. With the resets low from the first clock edge the clear therefore rests
-on their power-up state. About one power-up in 128 misses it, and the counter
-then runs on from its power-up value. For ``half_phase`` and ``qtr_phase`` to
-start from a known count, the chip holds one reset high for at least 8
-``clk_core`` cycles with the clock running and then asserts all three
-together.
+``clk_core`` cycles, which covers every minimum. The divide counter runs from
+its power-up value during the reset and is cleared where the resets are seen
+released: it holds 0 after the fifth ``clk_core`` edge that follows the rise of
+the first of the three pins, so ``half_phase`` and ``qtr_phase`` start from the
+same count after every power-up. The divided domains leave reset after the
+clear.
 
 The AXI4-Lite slave is reset by ``rst_half_n``, and a transfer in progress is
 lost with it. The fabric's reset of this port must therefore be asserted

@@ -45,13 +45,16 @@ the block can follow the divided clocks exactly.
 A 2-bit divide counter advances on every ``clk_core`` edge. A ``clk_half`` edge
 follows each cycle in which the counter is odd, and a ``clk_qtr`` edge follows
 each cycle in which it is 3. The counter never stops. It is cleared to 0 in one
-cycle only, the first cycle in which all three resets are seen asserted on
-``clk_core``. From 0 the next ``clk_half`` edge is two cycles away and the next
-``clk_qtr`` edge four, so a clear can lengthen a divided cycle but never shorten
-it. ``half_phase`` and ``qtr_phase`` follow the counter through the clear.
-With the resets low from the first clock edge after power-up, the clear can
-be missed, because the flops that see the resets fall start in an unknown
-state (``doc/integration.rst``, Resets).
+cycle only, the first cycle in which the three resets are no longer all seen
+asserted on ``clk_core`` after one or more cycles in which they all were. Each
+reset is seen through a synchronizer and two plain stages, so the counter holds
+0 after the fifth ``clk_core`` edge that follows the rise of the first of the
+three pins, whatever its state before. The ``clk_half`` edges that follow are
+the 7th, 9th and every second edge after, and the ``clk_qtr`` edges the 9th,
+13th and every fourth edge after. From 0 the next ``clk_half`` edge is two
+cycles away and the next ``clk_qtr`` edge four, so a clear can lengthen a
+divided cycle but never shorten it. ``half_phase`` and ``qtr_phase`` follow the
+counter through the clear.
 
 Resets
 ------

@@ -204,7 +204,8 @@ between the three functional clocks is timed as a synchronous path.
 
 The divide counter never stops, because the AXI fabric and the capture
 controller keep clocking their side through any reset. It is cleared to 0 only
-in the first cycle in which all three resets are seen asserted. From 0 the next
+in the first cycle in which the three resets are no longer all seen asserted,
+which is where the first of them is seen released. From 0 the next
 ``clk_half`` edge is two root cycles away and the next ``clk_qtr`` edge four,
 so a clear can lengthen a divided cycle but never shorten one, and
 ``half_phase`` and ``qtr_phase`` follow the counter through it.
