@@ -414,16 +414,14 @@ foreach layer [[ord::get_db_tech] getLayers] {
   lappend layers $layer
 }
 proc snap_down {value step} { expr {($value / $step) * $step} }
-set guided 0
-foreach net_name [dict keys $dirty] {
-  set net [$block findNet $net_name]
-  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+proc guide_net {net} {
+  global die step layers
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   set boxes {}
   foreach iterm [$net getITerms] { lappend boxes [$iterm getBBox] }
   foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
-  if {[llength $boxes] < 2} continue
+  if {[llength $boxes] < 2} { return 0 }
   set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
   set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
   set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
@@ -436,12 +434,45 @@ foreach net_name [dict keys $dirty] {
   foreach layer $layers {
     odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
   }
-  incr guided
+  return 1
+}
+proc signal_net {net} {
+  expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
+}
+set guided 0
+foreach net_name [dict keys $dirty] {
+  set net [$block findNet $net_name]
+  if {![signal_net $net]} continue
+  incr guided [guide_net $net]
 }
 puts "trim $pass: $changed_insts new, resized, moved or reconnected cells, $guided nets routed again"
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $::env(BUILD_DIR)/trim_$pass.drc.rpt -save_guide_updates -verbose 1
+
+# The router can stop on a pin without an access point on a net that it was
+# not asked to route (DRT-1231; run C8, the scan enable pin of an unmoved
+# flop). The nets of that cell then get guides of their own and the router
+# starts again, as many as five times.
+set attempts 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(BUILD_DIR)/trim_$pass.drc.rpt -save_guide_updates -verbose 1} message]
+  set routed [utl::teeStringEnd]
+  if {!$failed} break
+  incr attempts
+  if {$attempts > 5 || $message ne "DRT-1231" || \
+      ![regexp {Pin (\S+)/(\S+) does not have access point} $routed -> inst_name pin_name]} {
+    flow_error "detailed_route: $message"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { flow_error "detailed_route: $message (no cell $inst_name)" }
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[signal_net $net] && [guide_net $net]} { lappend nets [$net getName] }
+  }
+  puts "trim $pass: no access point for $inst_name/$pin_name, its nets routed again: [join $nets {, }]"
+}
 set violations [detailed_route_num_drvs]
 puts "detailed route: $violations violations"
 # A net without guides is left unrouted without a violation, so every net
