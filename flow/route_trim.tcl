@@ -439,20 +439,22 @@ proc guide_net {net} {
 proc signal_net {net} {
   expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
 }
-set guided 0
+set routed_nets {}
 foreach net_name [dict keys $dirty] {
   set net [$block findNet $net_name]
   if {![signal_net $net]} continue
-  incr guided [guide_net $net]
+  if {[guide_net $net]} { lappend routed_nets $net_name }
 }
-puts "trim $pass: $changed_insts new, resized, moved or reconnected cells, $guided nets routed again"
+puts "trim $pass: $changed_insts new, resized, moved or reconnected cells, [llength $routed_nets] nets routed again"
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # The router can stop on a pin without an access point on a net that it was
 # not asked to route (DRT-1231; run C8, the scan enable pin of an unmoved
-# flop). The nets of that cell then get guides of their own and the router
-# starts again, as many as five times.
+# flop). That net then joins the routed nets and the router starts again,
+# as many as five times. The wires that the stopped run left on the routed
+# nets are taken off first, because a second run kept them and stopped at
+# 2,069 violations.
 set attempts 0
 while 1 {
   utl::teeStringBegin
@@ -465,13 +467,15 @@ while 1 {
     flow_error "detailed_route: $message"
   }
   set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} { flow_error "detailed_route: $message (no cell $inst_name)" }
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[signal_net $net] && [guide_net $net]} { lappend nets [$net getName] }
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+  if {$iterm eq "NULL" || ![signal_net [$iterm getNet]]} {
+    flow_error "detailed_route: $message (no signal pin $inst_name/$pin_name)"
   }
-  puts "trim $pass: no access point for $inst_name/$pin_name, its nets routed again: [join $nets {, }]"
+  set net_name [[$iterm getNet] getName]
+  if {$net_name in $routed_nets} { flow_error "detailed_route: $message on a net that was routed again" }
+  lappend routed_nets $net_name
+  foreach net_name $routed_nets { guide_net [$block findNet $net_name] }
+  puts "trim $pass: no access point for $inst_name/$pin_name, [llength $routed_nets] nets routed again"
 }
 set violations [detailed_route_num_drvs]
 puts "detailed route: $violations violations"
