@@ -40,7 +40,9 @@ set libraries [dict get [list slow [concat $::env(SLOW_LIBS) $::env(BLOCK_SLOW_L
 # pass reads views whose gates pass it.
 if {$pass eq "shift"} { set libraries [concat $::env(SHIFT_FAST_LIBS) $::env(BLOCK_FAST_LIBS)] }
 foreach lib [concat $libraries $::env(MACRO_LIBS)] { read_liberty -corner $corner $lib }
-read_db $::env(BUILD_DIR)/$source_stage.odb
+set trim_script [info script]
+set retry [expr {[info exists ::env(TRIM_RETRY)] ? $::env(TRIM_RETRY) : 0}]
+read_db [expr {$retry ? "$::env(BUILD_DIR)/trim_retry.odb" : "$::env(BUILD_DIR)/$source_stage.odb"}]
 source $::env(PLATFORM_DIR)/setRC.tcl
 apply_dont_use
 set block [ord::get_db_block]
@@ -83,6 +85,120 @@ proc slow_clock_pins {limit} {
 proc signal_slew_violations {} {
   tee -variable report { report_check_types -max_slew -violators }
   return [llength [regexp -all -inline {\(VIOLATED\)} $report]]
+}
+
+set grid [$block getGCellGrid]
+set xs [$grid getGridX]
+set ys [$grid getGridY]
+set step [expr {max([lindex $xs 1] - [lindex $xs 0], [lindex $ys 1] - [lindex $ys 0])}]
+set die [$block getDieArea]
+set layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  if {[$layer getRoutingLevel] > [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]} continue
+  lappend layers $layer
+}
+proc snap_down {value step} { expr {($value / $step) * $step} }
+proc guide_net {net} {
+  global die step layers
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  set boxes {}
+  foreach iterm [$net getITerms] { lappend boxes [$iterm getBBox] }
+  foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
+  if {[llength $boxes] < 2} { return 0 }
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  set x0 [expr {max([$die xMin], [snap_down $x0 $step] - 2 * $step)}]
+  set y0 [expr {max([$die yMin], [snap_down $y0 $step] - 2 * $step)}]
+  set x1 [expr {min([$die xMax], [snap_down $x1 $step] + 3 * $step)}]
+  set y1 [expr {min([$die yMax], [snap_down $y1 $step] + 3 * $step)}]
+  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+  foreach layer $layers {
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+  return 1
+}
+proc signal_net {net} {
+  expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
+}
+
+# Routing of the changed nets
+# The detailed router keeps the wires of a stopped run in the session, so a
+# run that stops goes on in a new session (run C8: a second run in the same
+# session started from the first one's 2,069 violations and kept them). It
+# stops on a pin without an access point on a net that it was not asked to
+# route (DRT-1231; run C8, the scan enable pin of an unmoved flop), and that
+# net then joins the routed nets, as many as five times.
+proc route_pass {} {
+  global block pass corner spef routed_nets retry trim_script
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(BUILD_DIR)/trim_$pass.drc.rpt -save_guide_updates -verbose 1} message]
+  set routed [utl::teeStringEnd]
+  if {$failed} {
+    if {$retry >= 5 || $message ne "DRT-1231" || \
+        ![regexp {Pin (\S+)/(\S+) does not have access point} $routed -> inst_name pin_name]} {
+      flow_error "detailed_route: $message"
+    }
+    set inst [$block findInst $inst_name]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+    if {$iterm eq "NULL" || ![signal_net [$iterm getNet]]} {
+      flow_error "detailed_route: $message (no signal pin $inst_name/$pin_name)"
+    }
+    set net_name [[$iterm getNet] getName]
+    if {$net_name in $routed_nets} { flow_error "detailed_route: $message on a net that was routed again" }
+    lappend routed_nets $net_name
+    set file [open $::env(BUILD_DIR)/trim_retry.nets w]
+    puts $file [join $routed_nets \n]
+    close $file
+    write_db $::env(BUILD_DIR)/trim_retry.odb
+    puts "trim $pass: no access point for $inst_name/$pin_name, [llength $routed_nets] nets routed again in a new session"
+    flush stdout
+    if {[catch {exec env TRIM_RETRY=[expr {$retry + 1}] [info nameofexecutable] -no_init -no_splash -exit \
+                  $trim_script >@ stdout 2>@ stderr} result]} {
+      flow_error "the new routing session failed: $result"
+    }
+    exit
+  }
+  set violations [detailed_route_num_drvs]
+  puts "detailed route: $violations violations"
+  # A net without guides is left unrouted without a violation, so every net
+  # with two or more pins must have its wires now.
+  set open 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [$net getWire] ne "NULL"} continue
+    incr open
+    if {$open <= 10} { puts "unrouted net: [$net getName]" }
+  }
+  save_stage $::env(STAGE)
+  if {$violations > 0} { flow_error "$violations routing violations remain" }
+  if {$open > 0} { flow_error "$open nets without wires" }
+
+  # The result on re-extracted wires
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+  report_pass trim_$pass
+  puts "signal slew violations at $corner: [signal_slew_violations]"
+  lassign [slow_clock_pins $::env(TRIM_CLOCK_SLEW)] pins worst
+  puts [format "register clock pins over %s ps at %s: %d, worst %.1f ps" $::env(TRIM_CLOCK_SLEW) $corner [llength $pins] $worst]
+}
+
+# A pass that goes on in a new session routes the nets that the stopped run
+# had guides for, and the net that stopped it.
+if {$retry} {
+  set file [open $::env(BUILD_DIR)/trim_retry.nets]
+  set routed_nets [split [string trim [read $file]] \n]
+  close $file
+  foreach net_name $routed_nets { guide_net [$block findNet $net_name] }
+  puts "trim $pass: new routing session [expr {$retry + 1}], [llength $routed_nets] nets"
+  route_pass
+  exit
 }
 
 report_pass trim_${pass}_before
@@ -401,44 +517,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Routing of the changed nets
-set grid [$block getGCellGrid]
-set xs [$grid getGridX]
-set ys [$grid getGridY]
-set step [expr {max([lindex $xs 1] - [lindex $xs 0], [lindex $ys 1] - [lindex $ys 0])}]
-set die [$block getDieArea]
-set layers {}
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] ne "ROUTING"} continue
-  if {[$layer getRoutingLevel] > [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]} continue
-  lappend layers $layer
-}
-proc snap_down {value step} { expr {($value / $step) * $step} }
-proc guide_net {net} {
-  global die step layers
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  set boxes {}
-  foreach iterm [$net getITerms] { lappend boxes [$iterm getBBox] }
-  foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
-  if {[llength $boxes] < 2} { return 0 }
-  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
-  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
-  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
-  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-  set x0 [expr {max([$die xMin], [snap_down $x0 $step] - 2 * $step)}]
-  set y0 [expr {max([$die yMin], [snap_down $y0 $step] - 2 * $step)}]
-  set x1 [expr {min([$die xMax], [snap_down $x1 $step] + 3 * $step)}]
-  set y1 [expr {min([$die yMax], [snap_down $y1 $step] + 3 * $step)}]
-  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
-  foreach layer $layers {
-    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
-  }
-  return 1
-}
-proc signal_net {net} {
-  expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
-}
 set routed_nets {}
 foreach net_name [dict keys $dirty] {
   set net [$block findNet $net_name]
@@ -446,57 +524,4 @@ foreach net_name [dict keys $dirty] {
   if {[guide_net $net]} { lappend routed_nets $net_name }
 }
 puts "trim $pass: $changed_insts new, resized, moved or reconnected cells, [llength $routed_nets] nets routed again"
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-# The router can stop on a pin without an access point on a net that it was
-# not asked to route (DRT-1231; run C8, the scan enable pin of an unmoved
-# flop). That net then joins the routed nets and the router starts again,
-# as many as five times. The wires that the stopped run left on the routed
-# nets are taken off first, because a second run kept them and stopped at
-# 2,069 violations.
-set attempts 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(BUILD_DIR)/trim_$pass.drc.rpt -save_guide_updates -verbose 1} message]
-  set routed [utl::teeStringEnd]
-  if {!$failed} break
-  incr attempts
-  if {$attempts > 5 || $message ne "DRT-1231" || \
-      ![regexp {Pin (\S+)/(\S+) does not have access point} $routed -> inst_name pin_name]} {
-    flow_error "detailed_route: $message"
-  }
-  set inst [$block findInst $inst_name]
-  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
-  if {$iterm eq "NULL" || ![signal_net [$iterm getNet]]} {
-    flow_error "detailed_route: $message (no signal pin $inst_name/$pin_name)"
-  }
-  set net_name [[$iterm getNet] getName]
-  if {$net_name in $routed_nets} { flow_error "detailed_route: $message on a net that was routed again" }
-  lappend routed_nets $net_name
-  foreach net_name $routed_nets { guide_net [$block findNet $net_name] }
-  puts "trim $pass: no access point for $inst_name/$pin_name, [llength $routed_nets] nets routed again"
-}
-set violations [detailed_route_num_drvs]
-puts "detailed route: $violations violations"
-# A net without guides is left unrouted without a violation, so every net
-# with two or more pins must have its wires now.
-set open 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [$net getWire] ne "NULL"} continue
-  incr open
-  if {$open <= 10} { puts "unrouted net: [$net getName]" }
-}
-save_stage $::env(STAGE)
-if {$violations > 0} { flow_error "$violations routing violations remain" }
-if {$open > 0} { flow_error "$open nets without wires" }
-
-# The result on re-extracted wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
-report_pass trim_$pass
-puts "signal slew violations at $corner: [signal_slew_violations]"
-lassign [slow_clock_pins $::env(TRIM_CLOCK_SLEW)] pins worst
-puts [format "register clock pins over %s ps at %s: %d, worst %.1f ps" $::env(TRIM_CLOCK_SLEW) $corner [llength $pins] $worst]
+route_pass
