@@ -8,7 +8,7 @@ SDC_FLOW         = constraints/iris_tsnt.sdc
 # every stage key and go to the hand-off.
 SDC_INCLUDES     = constraints/iris_tsnt_derate.sdc
 ASYNC_INPUTS     = rst_core_n rst_half_n rst_qtr_n
-STAGES           = synth floorplan pins macros pdn scan gplace place cts route eco trim fill final abstract
+STAGES           = synth floorplan pins macros pdn scan gplace place cts route eco trim fill clock_late final abstract
 MACROS           = fakeram_256x64 fakeram_256x128
 
 # The routed partition enters as a block with its abstract and its timing
@@ -206,6 +206,16 @@ FILL_CELLS            = $(foreach tag,L R SL,$(foreach cell,FILLERxp5 FILLER DEC
 BLOCK_GDS             = $(PARTITION_DIR)/final.gds
 STAGE_VARIABLES_fill  = FILL_CELLS RCX_RULES KLAYOUT_TECH GDS_LIBRARIES BLOCK_GDS
 EXTRA_INPUTS_fill     = flow/timing.tcl flow/stream_gds.py $(BLOCK_GDS)
+
+# Late clk_core leaves
+# A leaf net that the tree stage split for slew has one more buffer ahead of
+# its registers, and those are the latest clk_core leaves of the top (run
+# C8: 604.9 ps at SS). Their drivers become SLVT until every top register
+# arrives by 595 ps, 5 ps inside the 600 ps insertion limit.
+SCRIPT_clock_late       = clock_late
+CLOCK_LATE_LIMIT        = 595
+STAGE_VARIABLES_clock_late = CLOCK_LATE_LIMIT
+EXTRA_INPUTS_clock_late = flow/timing.tcl
 
 # Final ECO
 # Setup misses left after extraction are mended by SLVT swaps in place. Hold
