@@ -60,15 +60,19 @@ lassign [late_registers $limit] late worst
 puts [format "clk_core registers over %s ps at SS: %d, latest %.1f ps" $limit [llength $late] $worst]
 set swapped {}
 for {set round 1} {$round <= 3 && [llength $late]} {incr round} {
+  # One level a round: a register whose path has a driver swapped in this
+  # round waits for the next timing.
   set count 0
+  set this_round {}
   foreach iterm $late {
     set driver [net_driver [$iterm getNet]]
-    while {$driver ne "" && [slvt_twin [$driver getMaster]] eq ""} {
+    while {$driver ne "" && ![dict exists $this_round [$driver getName]] && [slvt_twin [$driver getMaster]] eq ""} {
       set input [$driver findITerm A]
       if {$input eq "NULL"} { set input [$driver findITerm CLK] }
       set driver [expr {$input eq "NULL" || [$input getNet] eq "NULL" ? "" : [net_driver [$input getNet]]}]
     }
-    if {$driver eq "" || [dict exists $swapped [$driver getName]]} continue
+    if {$driver eq "" || [dict exists $this_round [$driver getName]]} continue
+    dict set this_round [$driver getName] 1
     dict set swapped [$driver getName] [[$driver getMaster] getName]
     $driver swapMaster [slvt_twin [$driver getMaster]]
     incr count
