@@ -11,11 +11,14 @@ and behaviours are given in the interface specification, and the floorplan and
 budgets in the plan.
 
 Every figure below names the run that made it, and ``runs/index.rst`` lists
-the runs. Run C4 is the release run of release 1.0.1 (``doc/release.rst``):
-``make signoff`` in a fresh clone with an empty build folder. It rebuilt the
-partition byte for byte as runs P12 and C2 (release 1.0) had, so a
-partition figure of C4 is also one of P12 and C2; the top changed in
-release 1.0.1. Runs C2 and T11 are release 1.0's top, named where an
+the runs. Run C8 is the release run of release 1.0.3 (``doc/release.rst``),
+whose partition is that of releases 1.0.1 and 1.0.2. Run C4 is the release
+run of release 1.0.1: ``make signoff`` in a fresh clone with an empty build
+folder. It rebuilt the partition byte for byte as runs P12 and C2 (release
+1.0) had, so a partition figure of C4 is also one of P12 and C2, and the
+partition of C6, C7 and C8 gave every sign-off figure of C4's. The
+top was laid out again in releases 1.0.1, 1.0.2 and 1.0.3, so a top figure
+of C4 is that release's. Runs C2 and T11 are release 1.0's top, named where an
 earlier finding rests on them. Run T10 is the top before the divided-clock tree, on the partition
 of run P11, and is named only for comparison. The flat
 clock and crossing figures come from the project's own checks (``make
@@ -572,20 +575,21 @@ against the 3% limit.
 Open items and estimates
 ------------------------
 
-Release 1.0.1 is run C4. Both levels read ``SIGNOFF PASS`` with the release
-bars (``signoff run --release``), every project check passes on C4, and
-``signoff/pending`` holds no row. The README holds the table of targets
-against measured results and ``doc/release.rst`` the release. What the chip
-team should know:
+Release 1.0.3 is run C8. Both levels read ``SIGNOFF PASS`` with the release
+bars (``signoff run --release``), and every project check passes on C8 but
+the four-state reset simulation, which reports the one row of
+``tb/pending``: from an unknown start, ``half_phase`` and ``qtr_phase`` are
+unknown until the divide counter's clear at the release. The README holds
+the table of targets against measured results and ``doc/release.rst`` the
+release. What the chip team should know:
 
-* Flat setup is +13.2 ps at SS and flat hold +8.8 ps at FF, both on paths
-  inside a partition; the top's own paths keep at least 10 ps in sign-off
-  (run C4). The top's figures are one build's: a second build of the same
-  inputs on the same machine (run T12) read +23.1 ps of setup in sign-off
-  and +4.0 ps of flat functional hold at SS, against C4's +13.4 ps and
-  +29.6 ps (``runs/c3_second_machine.rst``).
+* Flat setup is +11.4 ps at SS and flat hold +8.8 ps at FF, the hold inside
+  a partition (run C8). The top's figures are one build's: two builds of
+  the same inputs on the same machine (runs T12 and C4) read +23.1 and
+  +13.4 ps of setup in sign-off (``runs/c3_second_machine.rst``).
 * The ``clk_half`` SRAM clock pins arrive about 80 ps before the latest
-  ``clk_half`` registers at SS (run C4), which is within the skew limit.
+  ``clk_half`` registers at SS (run C4, not measured since), which is
+  within the skew limit.
 * The SRAM timing views of the kit are typical only. Paths through an SRAM are
   timed at SS and FF on those views with a 10% derate instead of 5%, so every
   timing figure that passes through an SRAM is an estimate, and so are the

@@ -775,10 +775,10 @@ The partition's RTL is frozen as of commit e20727d. Its last change repeated
 the partition's final reset stage for each unit, because the single register
 was the partition's worst routed path (run record
 ``runs/p5_p10_tsn_port_closure.rst``). The top's RTL is frozen as of commit
-938bc3b, whose change mended three faults that failing tests showed
-(``doc/release.rst``, release 1.0.2). Coverage by the bench stands at 99.1%
+fd149d6, whose change mended two faults that failing tests showed
+(``doc/release.rst``, release 1.0.3). Coverage by the bench stands at 99.1%
 of lines and 98.2% of branches for the partition and 99.3% and 98.1% for the
-top (sign-off in run C7), above the 90% that the freeze asks for, and CI
+top (sign-off in run C8), above the 90% that the freeze asks for, and CI
 runs the coverage check on both levels. A later RTL change needs a reason
 from a report, a review finding or a failing test.
 

@@ -1,6 +1,82 @@
 Iris-TSNT releases
 ==================
 
+Release 1.0.3
+-------------
+
+Release 1.0.3 is the block as run C8 built it (``runs/c8_release.rst``). The
+partition's RTL and layout are those of release 1.0.2. The top's RTL changed
+in two places, and the top was laid out again from synthesis, with the two
+changes to its flow that are given below the RTL's.
+
+What changed
+~~~~~~~~~~~~
+
+* An event that advances the trigger sequencer leaves it armed
+  (``rtl/trigger_sequencer.sv``). When a ``SEQ_CTRL`` arm reached a
+  disarmed sequencer on the ``clk_qtr`` edge of an event that advanced it,
+  the advance was made and the arm was lost, so the sequencer stood at the
+  next level, disarmed, and ignored every later event.
+* The divide counter is cleared in the first ``clk_core`` cycle in which the
+  three resets are no longer all seen asserted, in place of the first cycle
+  in which they are all seen asserted (``rtl/clock_gen.sv``). The flops that
+  see the resets have no reset, so with the resets low from the first edge
+  a power-up state could skip the old clear, and the counter then ran on
+  from its power-up value. At the release those flops are known from every
+  power-up state. The counter now holds 0 after the fifth ``clk_core`` edge
+  that follows the first reset pin to rise.
+
+The locked four-state bench, ``tb/reset_xcheck_tb.sv``, expects
+``half_phase`` and ``qtr_phase`` to be known while the power-up reset is
+held. From an unknown start they now stay unknown until the clear, so that
+one finding stands in ``tb/pending`` and ``make xcheck`` reports it as open.
+Every output is known after the release in all seven release orders.
+
+The first build of the new top stopped in the trim stage, where the
+detailed router found no access point on a pin of a net that it had not
+been asked to route (DRT-1231). A pass whose router stops that way now goes
+on in a new OpenROAD session with that net added (``flow/route_trim.tcl``).
+The tree stage had split one slow leaf net of ``clk_core`` between two new
+buffers, and the registers behind them reached 604.9 ps at SS in the flat
+design, against the 600 ps insertion limit. A new stage between fill and
+final, ``clock_late``, swaps the drivers of top registers later than 595 ps
+for their SLVT twins, and in C8 two swaps took the latest to 594.6 ps.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - checks
+     - setup (SS)
+     - hold (SS, FF)
+     - IR drop
+   * - ``tsn_port``
+     - SIGNOFF PASS
+     - 28 passed
+     - +13.2 ps
+     - +11.5 ps, +8.6 ps
+     - 0.32%
+   * - ``iris_tsnt``
+     - SIGNOFF PASS
+     - 31 passed
+     - +11.4 ps (flat +11.4 ps)
+     - +27.9 ps, +10.1 ps, the same in shift (flat +29.0 ps, +8.8 ps; in
+       shift +29.0 ps, +8.8 ps)
+     - 2.04%
+
+Both levels pass with the release bars. Of the project's checks on C8, flat
+timing in both modes at SS and FF, clock insertion, skew and crossing skew
+(``clk_core`` insertion 594.6 ps, skew 90.2 ps), SLVT share (1.32%),
+utilization and channel width, the view ratio and scan shift through every
+chain of both final netlists pass. The four-state reset simulation is open
+on its row of ``tb/pending``. ``runs/c8_release.rst`` holds the figures
+beside C7's. ``make handoff`` writes the views of both levels, and both
+its checks pass on both levels.
+
 Release 1.0.2
 -------------
 

@@ -471,13 +471,26 @@ includes the four partitions and the 16 SRAMs as blocks.
      - 0
      - none at sign-off
      - 4518.9
+   * - C8
+     - both
+     - fd149d6 to d24192b in a fresh clone with C7's partition stages, the
+       top from synthesis on the mended RTL, 8 threads
+     - both levels to GDS and views, release-bar sign-off runs, every check
+       and the hand-off checks; release 1.0.3 (four-state check open on
+       its ``tb/pending`` row)
+     - +11.4 (flat +11.4)
+     - 0
+     - +10.1 (FF; flat +8.8)
+     - 0
+     - none at sign-off
+     - 4506.0
 
 The top's routed runs give the flat timing's setup and hold, with both
 netlists and their SPEF, at SS for setup and FF for hold. T4's setup misses
 are the scan output paths, which T5's functional SDC gives 5% outside.
 
 ``signoff.csv`` is written by ``signoff run ... --record``. The partition's
-rows come from a ``--record`` run on C6 and the top's from one on C7, whose
+rows come from a ``--record`` run on C6 and the top's from one on C8, whose
 whole sign-off runs read ``SIGNOFF PASS`` and passed that comparison
 against the rows that the file held before. A whole run compares its main figures with
 them.
@@ -526,6 +539,9 @@ Records:
 * ``c7_release.rst``: release 1.0.2 as handed off (C7): C6 with the top's
   trim stage built again to give ``half_phase`` a buffer beside its pin,
   and the hand-off comparison that then passed.
+* ``c8_release.rst``: release 1.0.3 (C8): the top laid out from synthesis
+  on the mended RTL, the trim stage's new routing session after DRT-1231,
+  and the ``clock_late`` stage for the late ``clk_core`` leaves.
 * ``c5_second_machine.rst``: release 1.0.1 built on a second machine (C5),
   with the figures reported from there beside C4's.
 * ``c3_second_machine.rst``: release 1.0 built on a second machine (C3),
@@ -535,9 +551,8 @@ Records:
 
 Pictures: ``tsn_port_place.png`` (P3) and ``iris_tsnt_place.png`` (T1),
 made by ``make image``; ``iris_tsnt_units.png``, ``iris_tsnt_clock.png``,
-``iris_tsnt_small.png`` (C7; the small picture is byte for byte C6's),
-``tsn_port_units.png`` and ``tsn_port_clock.png`` (C7, byte for byte those
-of P12, C4 and C6), copies of what ``make images`` writes from the
+``iris_tsnt_small.png`` (C8), ``tsn_port_units.png`` and
+``tsn_port_clock.png`` (C8, byte for byte those of P12, C4, C6 and C7), copies of what ``make images`` writes from the
 final DEF files: standard cells coloured by unit (cells without a unit in
 their name take the unit of their nearest named neighbours in the netlist),
 macros and partitions as named outlines, and each clock net as a star from

@@ -3,19 +3,19 @@ iris_tsnt,bench_cycles,7200
 iris_tsnt,bench_events_per_us,150
 iris_tsnt,bench_latency_max_cycles,48
 iris_tsnt,bench_latency_min_cycles,48
-iris_tsnt,cell_area_um2,4518.91
+iris_tsnt,cell_area_um2,4505.96
 iris_tsnt,core_area_um2,87474.4
 iris_tsnt,die_area_um2,88783.6
 iris_tsnt,excepted_endpoints,40
 iris_tsnt,exceptions,8
-iris_tsnt,hold_slack_ns,0.009304
+iris_tsnt,hold_slack_ns,0.010085
 iris_tsnt,max_delays_ns,5.889
 iris_tsnt,period_ns,0.889
-iris_tsnt,power_mw,96.8681
-iris_tsnt,setup_slack_ns,0.0105
-iris_tsnt,synth_cells,20466
-iris_tsnt,timed_endpoints,24496
-iris_tsnt,wire_length_um,558596
+iris_tsnt,power_mw,96.9411
+iris_tsnt,setup_slack_ns,0.011423
+iris_tsnt,synth_cells,20487
+iris_tsnt,timed_endpoints,24444
+iris_tsnt,wire_length_um,559598
 tsn_port,bench_cycles,7200
 tsn_port,bench_events_per_us,150
 tsn_port,bench_latency_max_cycles,48

@@ -11,35 +11,14 @@ the shared logic and 16 SRAMs.
 
 ![routed top: the four partitions on the west, the logic strip coloured by unit, the SRAM columns on the east](runs/iris_tsnt_small.png)
 
-**Release 1.0.2** (`doc/release.rst`) is run C7: run C6, a fresh clone
-with an empty build folder and 8 threads (`runs/c6_release.rst`), with the
-top's trim stage and the stages after it built again at commit 1a08b6d
-(`runs/c7_release.rst`). `make handoff-keys` shows every stage of both
-levels current at 1a08b6d, both levels read `SIGNOFF PASS` there, also with
-the release bars (`signoff run --release`), and every project check and
-both hand-off checks pass. Nothing is open in `signoff/pending`. The
-partition is release 1.0.1's, with equal sign-off figures. The top was laid
-out again for four faults of release 1.0.1:
-
-* address bits 1:0 reached the partition register windows, so unaligned
-  addresses there read 0 and lost writes;
-* an AXI4-Lite write that the master withdrew at a `clk_half` reset, before
-  any handshake, was still made;
-* the `clk_qtr` edge that takes a `SEQ_CTRL` arm judged its event with the
-  new last level and the old level, and the arm then discarded it;
-* the top's shift-mode constraints lacked the partitions' early derate of
-  0.86, so shift-mode hold on partition outputs was optimistic.
-
-The top's trim stage also gained four repairs that the new layout needed
-(early clk_core leaves, constant-output buffers, shift-mode hold of the
-AXI4-Lite inputs against the flat mean arrival, and a buffer beside the pin
-of an output that had none, without which the top's timing view read
-`half_phase` 12 to 17 ps short). The divide counter's clear at power-up is
-not mended (weak points below).
-
-Release 1.0.1 (run C4, commit 12264d9) replaced release 1.0 (run C2), whose
-clean build on a second machine (run C3) failed the flat timing by 1.1 ps.
-`runs/c3_second_machine.rst` and `doc/release.rst` give the reasons.
+**Release 1.0.3** (`doc/release.rst`) is run C8 (`runs/c8_release.rst`):
+the partition of release 1.0.2 and a top laid out from synthesis on the
+current RTL, in a fresh clone at 8 threads. `make handoff-keys` shows every
+stage of both levels current at the release commit. Both levels read
+`SIGNOFF PASS`, also with the release bars (`signoff run --release`), and
+every project check and both hand-off checks pass, except that the
+four-state reset simulation reports the one open item of `tb/pending`
+(weak points below).
 
 **Toward release 1.1.** Work toward release 1.1 cuts hold cells at their
 cause. Release 1.0.1's hold cells are classified in
@@ -50,9 +29,9 @@ existed. Runs P13 to P16 and T14 (`runs/p13_p16_scan_order.rst`, commit
 leaves. The partition of run P15 then passed every sign-off check except
 `record`, with 1,304 hold cells and 30,011 placed cells (release 1.0.1:
 6,619 and 35,110), at 18% more wire and 0.5% more power. The top built on it
-(T14) stopped in its trim stage on a router error (DRT-1231), so those
-changes have no whole sign-off, and the flow on this branch does not carry
-them.
+(T14) stopped in its trim stage on a router error (DRT-1231), which the
+trim stage now answers with a new routing session, so those changes have no
+whole sign-off, and the flow on this branch does not carry them.
 
 **Repeated and not repeated.** The partition repeats: run C3 on a second
 machine matched C2 in every sign-off figure (its files were not available to
@@ -73,30 +52,30 @@ passed every check; their top figures differ by up to 26 ps in places
 ## Targets and results
 
 Figures at the slow corner use 5% derates and the specification's
-uncertainty. They come from run C7's whole sign-off runs of both levels and
-from the project's checks on it (the partition's figures are also those of
-C6, C4, P12 and C2). Runs are listed in `runs/index.rst`.
+uncertainty. They come from run C8's sign-off runs of both levels with the
+release bars and from the project's checks on it (the partition's figures
+are also those of C7, C6, C4, P12 and C2). Runs are listed in `runs/index.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | event rate, sustained minimum frames on four ports | at least 148.8 events/us | 150 events/us | bench `workload` |
 | latency of every word | exactly 48 `clk_core` cycles | 48 minimum, 48 maximum | all 12 bench runs |
-| partition cells | about 25,000, at most 50,000 | 25,276 synthesized, 35,110 placed | C7 |
-| top cells of its own | about 17,000, at most 34,000 | 20,466 synthesized with 4 partitions and 16 SRAMs as instances; 30,392 placed | C7 |
-| setup at SS, 889 ps | no negative slack | partition +13.2 ps (sign-off); top +10.5 ps (sign-off); flat +5.3 ps, on the core reset into `u_port3` | C7 |
-| hold at SS and FF | no negative slack | partition +11.5 ps SS, +8.6 ps FF (sign-off); top +13.9 ps SS, +9.3 ps FF, the same in shift (sign-off); flat +20.4 ps SS and +8.8 ps FF functional, +20.0 ps SS and +8.8 ps FF in shift | C7 |
-| insertion delay | 600 ps `clk_core`, 715 ps divided, pin to leaves | flat, at SS: `clk_core` 587.1 ps, `clk_half` 564.0 ps, `clk_qtr` 571.3 ps | C7 |
-| skew | 100 ps in a domain and at crossings with `clk_core` | flat, at SS: `clk_core` 99.3 ps, `clk_half` 58.4 ps, `clk_qtr` 47.4 ps; crossings `clk_core` to `clk_half` 55.7 ps, to `clk_qtr` 11.9 ps (`clk_half` to `clk_qtr` 52.6 ps, reported) | C7 |
-| SLVT share | at most 32% of cells | 1.29% of the flat design's cells | C7 |
-| partition utilization | 58% | 56.35% (sign-off) | C7 |
-| channels between partitions | at most 12 um | 10.26 um (C7); the `rx` buffer channel on the west edge is 8.208 um (C4) | C7, C4 |
-| die area | partition at most 10,216 um2, top at most 88,784 um2 | 10,215.3 um2 and 88,783.6 um2 | C7 |
-| routing layers | M1 to M5 partition, M1 to M7 top | partition signals on M2 to M5; top signals on M2 to M7 | C7 |
-| static IR drop | 0.4% partition, 2.6% top | partition 0.32%; top 2.04% with the bumps as sources | C7 |
-| DRC and LVS | clean | no router violation; no DRC violation beyond a stock block's in the windows drawn; LVS traced with the SRAMs as black boxes | C7 |
-| mutants caught | 26 of 30 and 14 of 20 | partition 30 of 30 and 19 of 20 with the fault runs, 26 of 30 and 18 of 20 by the twelve release runs alone; top 29 of 30 and 19 of 20 | C7, `runs/mutants_1_0_1.rst` |
-| coverage | 90% of lines and branches | partition 99.1% of lines, 98.2% of branches; top 99.3% of lines, 98.1% of branches | C7 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks pass); top SIGNOFF PASS (31 checks pass); `lock` included, with the locked limits beside the clone; both also with `--release` | C7 |
+| partition cells | about 25,000, at most 50,000 | 25,276 synthesized, 35,110 placed | C8 |
+| top cells of its own | about 17,000, at most 34,000 | 20,487 synthesized with 4 partitions and 16 SRAMs as instances; 30,184 placed | C8 |
+| setup at SS, 889 ps | no negative slack | partition +13.2 ps (sign-off); top +11.4 ps (sign-off); flat +11.4 ps | C8 |
+| hold at SS and FF | no negative slack | partition +11.5 ps SS, +8.6 ps FF (sign-off); top +27.9 ps SS, +10.1 ps FF, the same in shift (sign-off); flat +29.0 ps SS and +8.8 ps FF, the same in shift | C8 |
+| insertion delay | 600 ps `clk_core`, 715 ps divided, pin to leaves | flat, at SS: `clk_core` 594.6 ps, `clk_half` 576.1 ps, `clk_qtr` 575.4 ps | C8 |
+| skew | 100 ps in a domain and at crossings with `clk_core` | flat, at SS: `clk_core` 90.2 ps, `clk_half` 57.9 ps, `clk_qtr` 25.9 ps; crossings `clk_core` to `clk_half` 65.0 ps, to `clk_qtr` 26.1 ps (`clk_half` to `clk_qtr` 46.2 ps, reported) | C8 |
+| SLVT share | at most 32% of cells | 1.32% of the flat design's cells | C8 |
+| partition utilization | 58% | 56.35% (sign-off) | C8 |
+| channels between partitions | at most 12 um | 10.26 um (C8); the `rx` buffer channel on the west edge is 8.208 um (C4) | C8, C4 |
+| die area | partition at most 10,216 um2, top at most 88,784 um2 | 10,215.3 um2 and 88,783.6 um2 | C8 |
+| routing layers | M1 to M5 partition, M1 to M7 top | partition signals on M2 to M5; top signals on M2 to M7 | C8 |
+| static IR drop | 0.4% partition, 2.6% top | partition 0.32%; top 2.04% with the bumps as sources | C8 |
+| DRC and LVS | clean | no router violation; no DRC violation beyond a stock block's in the windows drawn; LVS traced with the SRAMs as black boxes | C8 |
+| mutants caught | 26 of 30 and 14 of 20 | partition 30 of 30 and 19 of 20 with the fault runs, 26 of 30 and 18 of 20 by the twelve release runs alone; top 29 of 30 and 19 of 20 | C8, `runs/mutants_1_0_1.rst` |
+| coverage | 90% of lines and branches | partition 99.1% of lines, 98.2% of branches; top 99.3% of lines, 98.1% of branches | C8 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks pass); top SIGNOFF PASS (31 checks pass); `lock` included, with the locked limits beside the clone; both with `--release` | C8 |
 
 What changed to get here is in `runs/p12_t11_correlation_clock_tree.rst`.
 The flow's own timing did not see the gated registers in the shift mode,
@@ -108,9 +87,15 @@ sign-off's. The divided clocks have a tree of their own: clock gates copied
 beside their registers, a trunk with a tap per port band, and the tree
 builder within each band.
 
-Nothing is open at sign-off. Weak points that still pass, and what was not
-run:
+Nothing is open at sign-off. One project check is open, and the rest are
+weak points that still pass, or what was not run:
 
+* The four-state reset simulation (`make xcheck`) reports one open item,
+  listed in `tb/pending`. Its locked bench expects `half_phase` and
+  `qtr_phase` to be known while the power-up reset is held, and the divide
+  counter, which has no reset and runs through the reset, is known in a
+  four-state simulation only from its clear at the release. After the
+  release every control output is known in all seven release orders.
 * The top's stages do not always repeat: from equal inputs, OpenROAD's clock
   tree stage gave T12 and C4 different layouts on this machine (the first
   difference is one cell more mirrored by `optimize_mirroring`), and on a
@@ -123,35 +108,27 @@ run:
   the main line still mirrors as release 1.0.1 did. The figures of the top are one
   build's. Between T12 and C4 the top's setup in sign-off read +23.1 and
   +13.4 ps and the flat functional hold at SS +4.0 and +29.6 ps; every
-  check passed in both. C6's top is a new layout of new RTL and was built
-  once; C7 built its trim stage and the stages after it again, and the top's
-  setup in sign-off went from +17.3 to +10.5 ps there.
-* Three of C7's figures pass by little. The flat `clk_core` skew is 99.3 ps
-  against 100 ps, from tx0's output registers (587.1 ps at SS) to the
-  earliest registers inside `u_port3` (487.9 ps); the trim stage delays
-  early leaves of the top but moves neither end. The flat setup is +5.3 ps,
-  on the core reset from `rst_core_sync_n`, whose leaf the trim stage
-  delayed by three buffers, to `u_port3`. The worst signal slew is 319 ps
-  at SS against 320 ps. The flat hold at FF (+8.8 ps) is inside the
-  partitions.
-* The divide counter's clear at power-up is not mended. With the resets low
-  from the first clock edge, the unreset flops that see them fall can start
-  in the state that they hold later in a long reset, after its clear, so no
-  logic without a power-on reset can clear in the first cycle from every
-  power-up state. About one power-up in 128 keeps the count that the
-  counter started with. `doc/integration.rst` gives the reset sequence that
-  makes sure of the clear, and `test_power_up_clears_divide_counter` keeps
-  the case as a strict expected failure. The four-state reset simulation
-  passes because Verilog takes the clear when the edge flag is unknown.
+  check passed in both. C8's top is a new layout of new RTL and was built
+  once.
+* Two of C8's figures pass by little. The worst signal slew is 315 ps at
+  SS against 320 ps, and the flat hold at FF is +8.8 ps, inside the
+  partitions. The latest top `clk_core` registers reach 594.6 ps against
+  the 600 ps insertion limit only after the `clock_late` stage swapped two
+  of their clock buffers to SLVT: the tree stage had split their leaf net
+  for slew and left them at 604.9 ps (`runs/c8_release.rst`).
+* The trim stage's detailed router can stop on a pin without an access
+  point on a net that it was not asked to route (DRT-1231, in C8 and in
+  T14). The pass then goes on in a new OpenROAD session with that net added,
+  which routed C8 clean; why the router needs the pin was not found.
 * The partitions' timing views carry one clock-to-output arc, the longest
   path; the top's early derate of 0.86 on them covers the shortest path
   (`make view-ratio`). The top's own views are written the same way, and
   their ratio was not measured (`doc/integration.rst`).
 * The SRAM branch of `clk_half` is balanced on estimated wires only; after
   the routed ECO its mean arrival was 41.7 ps before the `clk_half`
-  registers' in C4 (not measured in C6 or C7, whose `clk_half` skew is 58.4 ps).
+  registers' in C4 (not measured since; C8's `clk_half` skew is 57.9 ps).
 * The trim stage still copies clock drivers for register clock pins over
-  55 ps at SS (14 copies in C6 and C7, 6 in C4).
+  55 ps at SS (one copy in C8, 14 in C6 and C7, 6 in C4).
 * The SRAM views are typical only, so SS and FF figures through an SRAM,
   the SRAM power and the IR drop that rests on it are estimates; sign-off's
   power adds each SRAM view's power to the specification's, about 26 mW
@@ -180,7 +157,7 @@ run:
   that it chooses (the inputs and outputs with the least slack, and the
   clocks). A view leaves out the wire from an output's driver to its pin,
   so the trim stage gives every output without one a buffer beside its
-  pin. On C7 both levels pass, and `half_phase` agrees within 1.2 ps.
+  pin. On C8 both levels pass, and `half_phase` agrees within 1.2 ps.
 
 ## Using the repository
 
@@ -195,22 +172,31 @@ through global placement with the floorplan check, synthesis of the top, and
 `signoff run --early` on both levels. It took under 10 minutes on 15 cores.
 
 Besides the bench's twelve runs and the three single-fault cases of the second
-bench, these tests cover rules that release 1.0.1 broke:
+bench, these tests check rules that the bench's stimulus does not reach:
 
 * `tests/cases/unaligned_registers` (second bench): reads and writes with
   address bits 1:0 not 0 in every window, the partition registers and
   counters of all four ports included.
-* `tests/test_directed_tb.py::test_withdrawn_access` (`tb/directed_tb.sv`,
-  Icarus): a write to a partition register or to the highest word of a
-  stream table entry, and a read, whose VALID falls with `rst_half_n` after
-  the slave raised READY make no transfer and get no response.
-* `test_arm_sweep`: a `SEQ_CTRL` write swept across one port-0 event, which
-  is judged either before the write or after it, and after the write's
-  response with the new last level.
-* `test_power_up_clears_divide_counter`, a strict expected failure: from a
-  power-up with the edge flag at 1 and all three resets seen asserted from
-  the first cycle, the divide counter is not cleared, so `half_phase` and
-  `qtr_phase` keep the count that the counter started with.
+* `tests/test_directed_tb.py` (`tb/directed_tb.sv`, Icarus):
+  `test_withdrawn_access`, in which a write to a partition register or to
+  the highest word of a stream table entry, and a read, whose VALID falls
+  with `rst_half_n` after the slave raised READY make no transfer and get no
+  response; `test_arm_sweep` and `test_arm_sweep_disarmed`, a `SEQ_CTRL`
+  write swept across one port-0 event with the sequencer armed and
+  disarmed, in which the event is judged either before the write or after
+  it, and after the write's response advances the sequencer and leaves it
+  armed; and `test_power_up_clears_divide_counter`, a power-up with the edge
+  flag at 1 and all three resets seen asserted from the first cycle, from
+  each of the four counter values, after which the phases follow the count
+  cleared at the release.
+* `tests/test_trigger_sequencer.py` (`tb/trigger_sequencer_tb.sv`): every
+  mix of arm request, event, match, last level, rearm and `cap_rearm` on
+  one `clk_qtr` edge, from every reachable state, against the table of
+  requests that meet (640 cases).
+* `tests/test_clock_gen.py` (`tb/clock_gen_tb.sv`): the divide counter from
+  all 512 start states of the clock generator's unreset flops in 7 release
+  orders, and from an unknown start on the RTL and on a netlist of Yosys's
+  generic cells, with the count after every release checked for 24 cycles.
 
 `make signoff` rebuilds both levels to their hand-off views (partition first,
 then the top on the partition's views), writes the top's bump feed points,
@@ -226,7 +212,7 @@ instead of being marked done. At a fixed thread count the partition's
 stages repeat exactly, on this machine and on a second one (runs C2, C3 and
 C4); the top's usually repeat on this machine (R1, C2, R2 to R5) but not
 always (T12 and T13 against C4 and R5). Release 1.0 did not repeat on a
-second machine (C3), and release 1.0.1 did (C5). Release 1.0.2's partition (C6, on a
+second machine (C3), and release 1.0.1 did (C5). The partition of releases 1.0.2 and 1.0.3 (C6, on a
 new machine of the same kind) gave every sign-off figure of C4's. GDS files
 are written without time stamps, while a SPEF keeps its date line. Run C4
 ran the target in one piece in a fresh clone in 2 h 54 min at 8 threads on
@@ -234,15 +220,17 @@ ran the target in one piece in a fresh clone in 2 h 54 min at 8 threads on
 
 Other targets: `make STAGE LEVEL=tsn_port|iris_tsnt`, where the stages are
 `synth floorplan pins pdn scan gplace place cts route eco fill final abstract`
-(the top adds `macros` and `trim` and builds the partition's views first;
+(the top adds `macros`, `trim` and `clock_late` and builds the partition's views first;
 `eco` repairs the routed layout on its extracted wires and routes it again,
 and at the top also rebalances the clock branches; the top's `trim`
 delays early leaves of its `clk_core` registers, moves constant-output
 buffers beside their pins, gives an output without a driver of its own a
 buffer beside its pin, repairs register clock-pin slew, signal slew,
 setup and hold on the extracted wires and routes only the nets that
-changed; `final` is an SLVT
-swap on the filled layout), `make images` for the layout pictures of both
+changed, and starts its router again in a new session where the router
+stops on a pin without an access point; `clock_late` swaps the clock
+buffers ahead of top `clk_core` registers later than 595 ps at SS to SLVT;
+`final` is an SLVT swap on the filled layout), `make images` for the layout pictures of both
 levels by unit and by clock domain (those in `runs/` are copies),
 `make image LEVEL=... IMAGE_STAGE=...` for a plain picture of one stage,
 `make mode-timing LEVEL=...` for each mode's worst setup and hold at SS and
@@ -276,10 +264,10 @@ copied).
 |---|---|
 | `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the review table, the integration notes (`integration.rst`) and the release (`release.rst`) |
 | `rtl/` | SystemVerilog, one module per file; `tsn_port.f` and `iris_tsnt.f` list them |
-| `tb/` | the self-checking testbench and the four-state reset bench |
+| `tb/` | the self-checking testbench, the four-state reset bench, the directed and unit benches, and the open items (`pending`) |
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Yosys and OpenROAD stage scripts and each level's settings |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations, locked limits and open items |
+| `signoff/` | sign-off configurations and locked limits |
 | `runs/` | the run table, run records and layout pictures |
