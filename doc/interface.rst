@@ -113,7 +113,9 @@ A domain leaves reset on the fourth edge of its own clock after its pin rises,
 and the partitions three ``clk_core`` cycles after the core domain. An access
 presented as the pin rises is taken on the 13th or 14th ``clk_core`` edge
 after ``rst_core_n`` or ``rst_half_n`` rises and on the 19th to 22nd after
-``rst_qtr_n`` rises, depending on the phase of the divide counter.
+``rst_qtr_n`` rises, depending on the phase of the divide counter, or on the
+19th or 23rd where all three rise together, since the counter's clear at their
+release sets that phase.
 ``rst_half_n`` is also the reset of the AXI4-Lite interface itself: a transfer
 in progress when it takes effect ends without a response, so the fabric must be
 reset with it. When a core or
