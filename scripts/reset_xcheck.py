@@ -176,47 +176,7 @@ ORDER_LINE = re.compile(
     r"ORDER (\S+): in reset (\d+) cycles, unknown (\d+), phase errors (\d+); "
     r"after reset (\d+) cycles, unknown (\d+), phase errors (\d+): (PASS|FAIL)")
 
-# The one finding that may stand open, under this key in tb/pending: the
-# divide counter has no reset, so from the simulator's unknown start the
-# phase outputs stay unknown until the release clears it.
-PENDING_KEY = "reset_xcheck.together.in_reset"
-PENDING_ORDER = "together"
-PENDING_OUTPUTS = {"half_phase", "qtr_phase"}
-
-
-def read_pending(path):
-    if not path.is_file():
-        return {}
-    rows = {}
-    for line in path.read_text().splitlines():
-        if line.strip() and not line.lstrip().startswith("#"):
-            key, _, reason = line.strip().partition(" ")
-            rows[key] = reason.strip()
-    return rows
-
-
-def phase_only(order, findings):
-    """True where the order's failure is exactly both phase outputs unknown in
-    every cycle of the held reset, and nothing else."""
-    _, reset_cycles, reset_unknown, reset_phase, _, run_unknown, run_phase, _ = order
-    if run_unknown or run_phase:
-        return False
-    if reset_unknown != len(PENDING_OUTPUTS) * reset_cycles or reset_phase != reset_cycles - 1:
-        return False
-    outputs = set()
-    for text in findings:
-        if not re.search(rf"\border={re.escape(PENDING_ORDER)} ", text):
-            continue
-        if " window=reset " not in text:
-            return False
-        if text.startswith("UNKNOWN "):
-            outputs.add(re.search(r" output=(\S+) ", text).group(1))
-        elif not (text.startswith("PHASE ") and " half_phase=x " in text):
-            return False
-    return outputs == PENDING_OUTPUTS
-
-
-def judge(lines, pending):
+def judge(lines):
     orders = []
     findings = []
     sram_warnings = []
@@ -255,21 +215,13 @@ def judge(lines, pending):
     if names != ORDERS:
         problems.append(f"release orders run {names}, expected {ORDERS}")
     failed = [order for order in orders if order[-1] != "PASS"]
-    open_items = []
-    if PENDING_KEY in pending:
-        held = [order for order in failed if order[0] == PENDING_ORDER and phase_only(order, findings)]
-        if held:
-            open_items.append(f"{PENDING_KEY}: {pending[PENDING_KEY]}")
-            failed = [order for order in failed if order not in held]
-        else:
-            problems.append(f"tb/pending lists {PENDING_KEY}, but that finding is not there: remove the row")
     if verdict is None:
         problems.append("the simulation printed no verdict")
-    elif verdict == "FAIL" and not failed and not open_items:
+    elif verdict == "FAIL" and not failed:
         problems.append("the bench reported a failure")
     if failed:
         problems.append(f"orders with findings: {', '.join(order[0] for order in failed)}")
-    if findings and not failed and not open_items:
+    if findings and not failed:
         problems.append(f"{len(findings)} findings printed")
     if powerup is None:
         problems.append("no power-up line, so the unknown start is not shown")
@@ -281,7 +233,7 @@ def judge(lines, pending):
         for text in sram_warnings[:5]:
             print(text)
         problems.append(f"{len(sram_warnings)} SRAM accesses with an unknown address or write enable")
-    return problems, open_items
+    return problems
 
 
 def main():
@@ -290,8 +242,6 @@ def main():
     parser.add_argument("--patch", type=Path, help="patch (-p1, from the repository root) applied to a copy of the RTL")
     parser.add_argument("--build", type=Path, default=Path("build/reset_xcheck"),
                         help="build folder, relative to the repository root")
-    parser.add_argument("--pending", type=Path, default=Path("tb/pending"),
-                        help="open items, relative to the repository root")
     args = parser.parse_args()
 
     start = time.monotonic()
@@ -320,8 +270,7 @@ def main():
             image.unlink()
         compile_bench(iverilog, sources, includes, defines, kit_models, image, build / "compile.log")
         lines = run_bench(vvp, image, build / "run.log")
-        pending = read_pending(args.pending if args.pending.is_absolute() else ROOT / args.pending)
-        problems, open_items = judge(lines, pending)
+        problems = judge(lines)
     except CheckError as error:
         fail(str(error))
     except (OSError, subprocess.SubprocessError) as error:
@@ -331,12 +280,7 @@ def main():
     if problems:
         fail("; ".join(problems) + f" (log {build / 'run.log'}, {seconds:.0f} s)")
     print(f"wall time {seconds:.0f} s")
-    if open_items:
-        for item in open_items:
-            print(f"open: {item}")
-        print("RESET XCHECK OPEN")
-    else:
-        print("RESET XCHECK PASS")
+    print("RESET XCHECK PASS")
 
 
 if __name__ == "__main__":

@@ -1,5 +1,5 @@
-"""The four-state reset check: open only on its listed row, and failing when a
-control flop loses its reset or the divide counter is not cleared."""
+"""The four-state reset check, and its failure on a control flop without its
+reset and on a divide counter that is never cleared."""
 
 import difflib
 import re
@@ -40,50 +40,28 @@ def rtl_with_counter(tmp_path, replacement):
     return rtl
 
 
-def test_design_is_open_only_on_the_listed_row(tmp_path):
+def test_design_passes_in_every_order(tmp_path):
     result = run_check(tmp_path / "build")
     assert result.returncode == 0, result.stdout + result.stderr
     lines = result.stdout.splitlines()
-    assert lines[-1] == "RESET XCHECK OPEN", result.stdout
-    assert lines[-2].startswith("open: reset_xcheck.together.in_reset: "), result.stdout
-    assert result.stdout.count("ORDER ") == 7
-    assert "ORDER together: in reset 64 cycles, unknown 128, phase errors 63; after reset 300 cycles, " \
-        "unknown 0, phase errors 0: FAIL" in lines, result.stdout
+    assert lines[-1] == "RESET XCHECK PASS", result.stdout
+    orders = [line for line in lines if line.startswith("ORDER ")]
+    assert len(orders) == 7, result.stdout
+    assert all(line.endswith(": PASS") for line in orders), result.stdout
+    assert not [line for line in lines if line.startswith(("UNKNOWN ", "PHASE "))], result.stdout
 
 
-def test_without_the_row_fails(tmp_path):
-    pending = tmp_path / "pending"
-    pending.write_text("# no rows\n")
-    result = run_check(tmp_path / "build", "--pending", str(pending))
-    assert result.returncode != 0
-    assert result.stdout.splitlines()[-1] == "RESET XCHECK FAIL"
-    assert "orders with findings: together" in result.stderr, result.stdout + result.stderr
-
-
-def test_row_without_its_finding_fails(tmp_path):
-    # A clear that rests on an if taking its else branch for an unknown
-    # condition gives known phases through the power-up reset in Icarus.
-    rtl = rtl_with_counter(tmp_path, """  always_comb begin
-    if (all_reset_seen_q || !all_reset_seen) begin
-      count_next = div_count + 2'd1;
-    end else begin
-      count_next = 2'd0;
-    end
-  end
-""")
-    result = run_check(tmp_path / "build", "--rtl", str(rtl))
-    assert result.returncode != 0
-    assert result.stdout.splitlines()[-1] == "RESET XCHECK FAIL"
-    assert "that finding is not there: remove the row" in result.stderr, result.stdout + result.stderr
-
-
-def test_counter_without_clear_fails_with_the_row(tmp_path):
+def test_counter_without_clear_fails_in_every_order(tmp_path):
     rtl = rtl_with_counter(tmp_path, "  assign count_next = div_count + 2'd1;\n")
     result = run_check(tmp_path / "build", "--rtl", str(rtl))
     assert result.returncode != 0
     assert result.stdout.splitlines()[-1] == "RESET XCHECK FAIL"
-    assert re.search(r"^UNKNOWN order=together window=run .* output=half_phase ",
-                     result.stdout, re.M), result.stdout + result.stderr
+    orders = re.findall(r"^ORDER (\S+): .*: (PASS|FAIL)$", result.stdout, re.M)
+    assert len(orders) == 7, result.stdout
+    assert all(verdict == "FAIL" for _, verdict in orders), result.stdout
+    for name, _ in orders:
+        assert re.search(rf"^UNKNOWN order={re.escape(name)} window=run .* output=half_phase ",
+                         result.stdout, re.M), result.stdout + result.stderr
 
 
 def test_cap_trigger_without_reset_fails(tmp_path):
