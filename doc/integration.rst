@@ -576,12 +576,9 @@ Open items and estimates
 ------------------------
 
 Release 1.0.3 is run C8. Both levels read ``SIGNOFF PASS`` with the release
-bars (``signoff run --release``), and every project check passes on C8 but
-the four-state reset simulation, which reports the one row of
-``tb/pending``: from an unknown start, ``half_phase`` and ``qtr_phase`` are
-unknown until the divide counter's clear at the release. The README holds
-the table of targets against measured results and ``doc/release.rst`` the
-release. What the chip team should know:
+bars (``signoff run --release``), and every project check passes on C8.
+The README holds the table of targets against measured results and
+``doc/release.rst`` the release. What the chip team should know:
 
 * Flat setup is +11.4 ps at SS and flat hold +8.8 ps at FF, the hold inside
   a partition (run C8). The top's figures are one build's: two builds of

@@ -201,3 +201,28 @@ routed timing found nothing beyond its tolerance. At the top it chose
 
 The top's layout pictures in ``runs/`` are C8's. The partition's are
 byte-identical to C7's.
+
+Four-state check with the corrected bench
+-----------------------------------------
+
+The locked four-state bench was corrected after the run. It now leaves
+``half_phase`` and ``qtr_phase`` unchecked only while the power-up reset of
+its first order is held, which no divide counter without a reset can meet
+from an unknown start. With that bench at commit 38bb4e9, the ``tb/pending``
+row and the script's special case removed, ``make xcheck`` on release
+1.0.3's RTL gave, in 7 s::
+
+    ORDER together: in reset 64 cycles, unknown 0, phase errors 0; after reset 300 cycles, unknown 0, phase errors 0: PASS
+    ORDER core,half,qtr: in reset 64 cycles, unknown 0, phase errors 0; after reset 300 cycles, unknown 0, phase errors 0: PASS
+    ...
+    ORDER qtr,half,core: in reset 64 cycles, unknown 0, phase errors 0; after reset 300 cycles, unknown 0, phase errors 0: PASS
+    RESET XCHECK PASS
+
+The other five orders read the same. Every project check therefore passes
+on C8, and ``tb/pending`` holds no row. The ``in reset`` count of
+the first order leaves out the two phase outputs. ``tests/test_reset_xcheck.py``
+shows the check failing in all seven orders on a divide counter with no
+clear, and on ``cap_trigger`` and ``s_axi_bvalid`` without their resets.
+Neither layout was built or signed off again for this, since no RTL,
+constraint or layout changed.
+

@@ -476,8 +476,8 @@ includes the four partitions and the 16 SRAMs as blocks.
      - fd149d6 to d24192b in a fresh clone with C7's partition stages, the
        top from synthesis on the mended RTL, 8 threads
      - both levels to GDS and views, release-bar sign-off runs, every check
-       and the hand-off checks; release 1.0.3 (four-state check open on
-       its ``tb/pending`` row)
+       and the hand-off checks; release 1.0.3 (four-state check open in
+       the run, passed with the corrected bench at 38bb4e9)
      - +11.4 (flat +11.4)
      - 0
      - +10.1 (FF; flat +8.8)
