@@ -1,6 +1,6 @@
 """Runs aimed at single faults in the statistics, parser, verdict merge and port link."""
 
-from gen_cases import Run, express, frame_bytes, m, payload, run
+from gen_cases import RUNS, Run, express, frame_bytes, m, payload, run
 
 STAT_BASE = 0x1000 + 0x40
 
@@ -62,3 +62,46 @@ def vlan_lookalike():
     r.read(stat_address(m.ST_MISS))
     r.read_stream_state(0, da)
     return r
+
+
+def byte_counter_carries(port):
+    """Two carries of port `port`'s byte counter lower half with no write between them.
+
+    A write sets the upper half and the value prepared for the next carry
+    together, so one carry after a write reads only what the write prepared.
+    The second carry reads the value that the first carry prepared. Each port
+    presets its byte counter 64 below a carry, with its own upper half, and
+    sends a 64-byte frame, which carries to a lower half of 0. Port `port`
+    then sends eight frames of 8,200 bytes (65,600 bytes), which carry once
+    more and wrap its upper half from 0xFFFF to 0. The counters are read
+    after each carry. A second carry takes at least 16,385 words and the
+    bench holds 32,768, so each port carries twice in a run of its own.
+    """
+    name = f"byte_counter_carries_{port}"
+    r = Run(name, 24 + port, cycles=20000)
+    uppers = [0x7FFE, 0x0000, 0x5A5A]
+    uppers.insert(port, 0xFFFE)
+    addresses = [0x0200_5E00_B000 + number for number in range(4)]
+
+    for number, upper in enumerate(uppers):
+        r.write(stat_address(m.ST_BYTES, number), (upper << 16) | 0xFFC0)
+    start = r.barrier()
+
+    last = start
+    for number, da in enumerate(addresses):
+        last = max(last, r.send(number, start + 2 * number, express(frame_bytes(r.rng, 64, da))))
+    r.op_cycle = last + 120
+    for number in range(4):
+        r.read(stat_address(m.ST_BYTES, number))
+    start = r.barrier()
+
+    frames = [express(frame_bytes(r.rng, 8200, addresses[port])) for _ in range(8)]
+    last = r.send_all(port, start, frames)
+    r.op_cycle = last + 120
+    r.read(stat_address(m.ST_BYTES, port))
+    r.read(stat_address(m.ST_JUMBO, port))
+    return r
+
+
+for _port in range(4):
+    RUNS[f"byte_counter_carries_{_port}"] = (lambda port=_port: byte_counter_carries(port))

@@ -533,6 +533,9 @@ Records:
   P16), and the top built on them (T14).
 * ``mutants_1_0_1.rst``: the eight mutants that survived at release 1.0.1,
   the cases that kill five of them, and why three remain.
+* ``byte_counter_carries.rst``: the runs in which each port's byte counter
+  carries twice with no write between, and the counter fault that only they
+  show.
 * ``c6_release.rst``: the first build of release 1.0.2 (C6), the top's
   first build on the mended RTL (T15), what failed there and the trim
   stage's repairs.

@@ -117,4 +117,6 @@ files = [
 ]
 inc = ["tb"]
 plusargs = ["+test=gate_landing_wrap", "+test=counter_carry", "+test=vlan_lookalike",
-            "+test=unaligned_registers"]
+            "+test=unaligned_registers", "+test=byte_counter_carries_0",
+            "+test=byte_counter_carries_1", "+test=byte_counter_carries_2",
+            "+test=byte_counter_carries_3"]

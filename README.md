@@ -139,7 +139,8 @@ check passes. These are weak points that still pass, or what was not run:
   changed) move the end of a gate search after a list swap by 5 to 13
   cycles, inside the window that the specification leaves open, so the
   reference model gives no expected result for them. The cases that kill
-  the other five, and `unaligned_registers`, run as a second bench
+  the other five, `unaligned_registers` and `byte_counter_carries_0` to
+  `_3` (`runs/byte_counter_carries.rst`), run as a second bench
   (`[[extra_bench]]`), because the bench holds twelve runs at most; they do
   not count under the release bars. The withdrawn AXI4-Lite access and the
   `SEQ_CTRL` arm against an event are tested only by `tb/directed_tb.sv`,
@@ -169,9 +170,16 @@ lock,design,bench,coverage,mutants` on both levels, the flow of `tsn_port`
 through global placement with the floorplan check, synthesis of the top, and
 `signoff run --early` on both levels. It took under 10 minutes on 15 cores.
 
-Besides the bench's twelve runs and the three single-fault cases of the second
-bench, these tests check rules that the bench's stimulus does not reach:
+Besides the bench's twelve runs and the three single-fault cases of
+`runs/mutants_1_0_1.rst` in the second bench, these tests check rules that
+the bench's stimulus does not reach:
 
+* `tests/cases/byte_counter_carries_0` to `_3` (second bench): each port's
+  byte counter carries twice with no write between, the second carry
+  wrapping its upper half from 0xFFFF to 0, so the upper half is taken from
+  the value that the first carry prepared. A change of that value (for
+  example a count down at line 52 of `rtl/port_stats.sv`) passes every other
+  run (`runs/byte_counter_carries.rst`).
 * `tests/cases/unaligned_registers` (second bench): reads and writes with
   address bits 1:0 not 0 in every window, the partition registers and
   counters of all four ports included.
